@@ -1,0 +1,102 @@
+Design review
+=============
+
+The specification was reviewed before any design work by three reviewers who
+had no part in writing it and who were given only the requirements and the
+specification. Each looked for one kind of failure (ordinary operation,
+limits, errors and mode changes, and budgets), worked concrete cases through
+the specification and reported only the faults that a failing case showed.
+The specification was then fixed as the table records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 31 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Two slots at four cycles a step give exactly 0.5 symbol per cycle, and
+       a 360-symbol segment costs a slot as long as a 1,440-symbol one. Short
+       32APSK frames ran at 0.375, and 16APSK normal frames overloaded one
+       slot.
+     - critical
+     - The step closes in three cycles, giving 2/3 symbol per cycle per
+       direction. Segments go to the first free slot, and each phase-track
+       buffer is a ring of 2,560 phases in which a backward pass can run
+       ahead of the combiner.
+     - schedule model (model/schedule.py) and bench run workload
+   * - R2
+     - With four-cycle passes a short 32APSK frame holds its first buffer for
+       at least 14,332 cycles, so seven segment buffers were needed.
+     - critical
+     - The three-cycle step of R1 shortens both passes, and six buffers
+       suffice for every frame type and mix.
+     - schedule model (model/schedule.py) and bench run workload
+   * - R3
+     - A legal burst of 3,000 back-to-back beats of 8PSK normal frames needs a
+       seventh buffer, and the input cannot be held off.
+     - major
+     - The input contract bounds the data symbols in any ``n`` cycles to
+       ``n/2 + B``, with B from the schedule model.
+     - bench runs workload and overflow
+   * - R4
+     - The output tags need 11 bits against ``m_axis_tuser[9:0]``.
+     - minor
+     - ``m_axis_tuser[10:0]``.
+     - interface tables; tag checks in every bench run
+   * - R5
+     - A loop phase of 0xFFF80 rounds to 4,096 in 12 bits, and wrapping gives 0
+       where rounding half up with saturation gives 4,095.
+     - minor
+     - Narrowing to 12 bits rounds half up and saturates. Sums of phases
+       still wrap.
+     - bench run errors (phases within one 12-bit step of a full turn) and
+       the model's own check
+   * - R6
+     - Reads arriving during a long output burst wait in a reply queue of no
+       stated depth.
+     - minor
+     - At most four replies wait in the queue. A read beyond the bound sets
+       DROPPED and gets no reply.
+     - bench run config
+   * - R7
+     - A frame start in the cycles before the internal reset ends is lost,
+       and the whole frame is discarded.
+     - minor
+     - The input passes through as many registers as the reset tree, so a
+       beat in the first cycle after reset is accepted.
+     - bench run reset
+   * - R8
+     - A frame's last segment waits for the next header, so when traffic
+       stops it and its buffer are held without limit.
+     - minor
+     - A flush command closes the waiting segment from its opening reference
+       alone, with the error tag.
+     - bench run flush
+   * - R9
+     - The macro read was budgeted at 240 ps (typical plus 10 %), but the
+       kit's cells slow 1.38 to 1.45 times from TT to SS.
+     - minor
+     - The read is budgeted at 316 ps, and figures that rest on the
+       typical-only view are marked as estimates.
+     - wrapper path slack against the planned 316 ps read, from placed
+       timing now and routed timing later (runs/)
+   * - R10
+     - With 350 ps of insertion delay a late output register seemed to leave
+       about 80 ps to the pin.
+     - minor, no change
+     - None. Port budgets count from the mean clock arrival, to which the
+       chip balances the copies. Reply and tag multiplexing sits ahead of the
+       output registers.
+     - sign-off port budget checks with at_mean_arrival (signoff sdc and
+       slack)
+   * - R11
+     - The outline was sized before its cell area was known. A 16-entry table
+       gives 51.7 % and scan flip-flops 56.5 % at a fixed outline.
+     - minor
+     - The outline is sized once ``TABLE_ENTRIES`` is set, with scan
+       flip-flop areas counted, and frozen at RTL freeze.
+     - floorplan check script (utilization with scan flip-flop areas)

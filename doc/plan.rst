@@ -1,0 +1,884 @@
+Carrier recovery block
+======================
+
+The block is the pilot-aided carrier recovery stage of one lane of a wideband
+DVB-S2 demodulator. It receives symbols that the front end has already timed,
+descrambled and corrected for coarse frequency, with pilots and headers marked.
+Each pilot block and each header gives a phase reference. Between two
+references the phase is tracked twice, once backward from the later reference
+and once forward from the earlier one, and the two tracks are weighted by
+position to derotate every data symbol. Symbols leave in input order with
+their ring index and frame tags.
+
+The block is one level, ``carrier_recovery``, hardened flat on ASAP7 with about
+50,000 standard cells and eight ``fakeram_256x128`` macros. It runs on one
+clock, ``clk_core`` at 1.1 GHz (909 ps), and sustains 0.5 data symbols per
+cycle (550 Msymbol/s), which covers a 500 Mbaud carrier with pilots. The chip
+places eight copies abutted in one row, with the front-end band to the north
+and the demapper band to the south. Ports, tags, configuration packets and the
+input contract are specified in *Carrier recovery interface*.
+
+
+Frames and segments
+-------------------
+
+A physical-layer frame is a 90-symbol header followed by its data symbols,
+with a 36-symbol pilot block after every 1,440 data symbols (the DVB-S2
+standard (EN 302 307-1), section 5.5). The data symbols between two
+references form a segment of at most 1,440 symbols. The last segment of a
+frame is usually shorter and is closed by the header of the next frame. The
+framing rules, including the segments that end without a closing reference,
+are given in *Carrier recovery interface*, section Framing.
+
+The eight frame types size the schedule. Their segments are listed below,
+with the beats that each frame occupies on the input.
+
+.. list-table:: Frame types with pilots
+   :header-rows: 1
+
+   * - Frame
+     - Data symbols
+     - Segments
+     - Last segment
+     - Input beats
+   * - QPSK normal
+     - 32,400
+     - 23
+     - 720
+     - 33,282
+   * - 8PSK normal
+     - 21,600
+     - 15
+     - 1,440
+     - 22,194
+   * - 16APSK normal
+     - 16,200
+     - 12
+     - 360
+     - 16,686
+   * - 32APSK normal
+     - 12,960
+     - 9
+     - 1,440
+     - 13,338
+   * - QPSK short
+     - 8,100
+     - 6
+     - 900
+     - 8,370
+   * - 8PSK short
+     - 5,400
+     - 4
+     - 1,080
+     - 5,598
+   * - 16APSK short
+     - 4,050
+     - 3
+     - 1,170
+     - 4,212
+   * - 32APSK short
+     - 3,240
+     - 3
+     - 360
+     - 3,402
+
+Every segment but the last of a frame holds 1,440 symbols, and no segment of
+a standard frame is shorter than 360.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 48 12
+
+   * - Unit
+     - Modules
+     - Function
+     - Planned cells
+   * - Framer
+     - ``cr_input_stage``, ``cr_framer``, ``cr_segment_ctrl``
+     - Classifies each beat, allocates a segment buffer to each segment,
+       packs six 21-bit entries per word and takes the table snapshot at
+       frame start. Cuts a segment that runs past 1,440 symbols. Dispatches
+       backward and forward jobs and frees buffers.
+     - 3,000
+   * - Reference estimator
+     - ``cr_estimator``, ``cr_seq_divider``
+     - Accumulates each pilot block and the 26 start-of-frame symbols of each
+       header, gives the reference phase with a sequential CORDIC and the
+       segment frequency with a sequential divider and the loop gain.
+     - 3,500
+   * - Backward recursion
+     - ``cr_backward``
+     - Two slots. Starts at the closing reference, runs from the last symbol
+       to the first and writes the 12-bit track to a phase-track buffer.
+     - 6,000
+   * - Forward recursion and combiner
+     - ``cr_forward``
+     - Two slots. Starts at the opening reference and runs in symbol order.
+       The combiner weights the forward phase against the stored backward
+       phase, derotates the symbol and writes it back to its segment buffer.
+     - 11,000
+   * - Output streamer
+     - ``cr_streamer``
+     - Reads derotated symbols in order, decides the ring index, attaches
+       tags and places read replies in their slots.
+     - 2,000
+   * - Constellation table
+     - ``cr_table``
+     - ``TABLE_ENTRIES`` entries of 120 bits, configuration decode, status
+       flags and the reply queue.
+     - 10,000 at 32 entries
+   * - Memory wrappers (8)
+     - ``cr_sram_wrapper``
+     - Registered macro pins and hold buffering at the macro inputs.
+     - 5,000
+   * - Buses, reset tree, clock gates
+     - ``cr_reset_tree``, ``cr_clock_gate``
+     - Registered long-haul buses, the reset tree and the clock gates.
+     - 4,000
+
+The recursions share their arithmetic modules (``cr_read_path``,
+``cr_cordic_vector``, ``cr_symbol_metrics``, ``cr_phase_loop``,
+``cr_cordic_rotate`` and ``cr_track_ring``) and sit together under
+``cr_engines``. The planned total is about 45,000 cells before scan and
+repair. The table is the only unit that ``TABLE_ENTRIES`` scales, and the
+parameter is set within 16 to 32 after the first synthesis to come nearest
+50,000 cells. Throughput does not depend on it. The measured cell count is
+reported in runs/ and the README.
+
+
+Arithmetic
+----------
+
+The arithmetic below is normative. The reference model computes it exactly,
+and the RTL is bit-exact against the model. Every narrowing rounds half up and
+saturates. Sums of phases are taken modulo one turn and are not narrowings.
+Intermediate values of each CORDIC are held wide enough that no step
+overflows.
+
+Notation
+~~~~~~~~
+
+::
+
+   rhu(x, n)      = floor((x + 2^(n-1)) / 2^n)   for n >= 1, and x for n = 0
+   rhu_div(a, b)  = floor((2a + b) / (2b))        for b > 0
+   wrap20(x)      = x mod 2^20                    (0 .. 2^20 - 1)
+   s20(x)         = wrap20(x) read as signed 20 bits (-2^19 .. 2^19 - 1)
+   sat(x, lo, hi) = min(max(x, lo), hi)
+   narrow12(x)    = min((x + 128) >> 8, 4095)
+
+Division is floor division for negative operands as well, so ``rhu`` is an
+arithmetic right shift after adding ``2^(n-1)``. ``narrow12`` takes a 20-bit
+phase to 12 bits and saturates at 4095 (0xFFF80 gives 4095, not 0). Phases are
+unsigned fractions of a turn, 20 bits in units of 2^-20 turn inside the
+recursions and 12 bits elsewhere. Frequency is signed 20-bit in units of
+2^-20 turn per symbol. I and Q are signed 10-bit.
+
+CORDIC
+~~~~~~
+
+The same micro-rotation serves the read path, the estimator and the
+derotation. Each micro-rotation rounds its shifted operand half up, and the
+updates use the old ``x`` and ``y``.
+
+::
+
+   shr(v, i) = v                          for i = 0
+             = floor((v + 2^(i-1)) / 2^i) for i >= 1
+
+   atan16 = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1]
+   atan20 = [131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652,
+             326, 163, 81, 41, 20, 10, 5, 3, 1]
+   KINV   = 2487                          (round(2^12 / 1.64676))
+
+``atan16[i]`` is ``round(atan(2^-i) / 2pi * 2^16)``, and ``atan20`` is the
+same in 2^-20 turn. Vectoring takes guard bits ``G``, ``N`` iterations, a
+table ``atan`` and a half turn ``H``::
+
+   if x_in < 0:  x = -x_in, y = -y_in, z = H
+   else:         x =  x_in, y =  y_in, z = 0
+   x = x << G
+   y = y << G
+   for i in 0 .. N-1:
+      if y >= 0:  x, y, z = x + shr(y, i), y - shr(x, i), z + atan[i]
+      else:       x, y, z = x - shr(y, i), y + shr(x, i), z - atan[i]
+
+.. list-table:: Vectoring parameters
+   :header-rows: 1
+
+   * - Use
+     - Input
+     - G
+     - N
+     - Table
+     - H
+     - Results
+   * - Read path, per symbol
+     - 10-bit I, Q
+     - 3
+     - 14
+     - atan16
+     - 32768
+     - ``alpha = z mod 2^16``, ``m = min(rhu(x * KINV, 15), 1023)``
+   * - Estimator, per reference
+     - 16-bit SI, SQ
+     - 2
+     - 18
+     - atan20
+     - 2^19
+     - ``z mod 2^20`` (magnitude unused)
+
+The derotation turns a stored symbol (I, Q) by the 12-bit phase ``theta12``
+in the negative sense. It first takes out whole quarter turns and then runs
+twelve micro-rotations::
+
+   ang = (4096 - theta12) mod 4096
+   q   = ((ang + 512) >> 10) & 3
+   r   = ang - 1024 * q, wrapped to -2048 .. 2047 (it lies in -512 .. 511)
+   (preI, preQ) = (I, Q), (-Q, I), (-I, -Q) or (Q, -I) for q = 0, 1, 2, 3
+   x = preI << 4
+   y = preQ << 4
+   z = r << 4
+   for i in 0 .. 11:
+      if z >= 0:  x, y, z = x - shr(y, i), y + shr(x, i), z - atan16[i]
+      else:       x, y, z = x + shr(y, i), y - shr(x, i), z + atan16[i]
+   I_out = sat(rhu(x * KINV, 16), -512, 511)
+   Q_out = sat(rhu(y * KINV, 16), -512, 511)
+
+Reference estimator
+~~~~~~~~~~~~~~~~~~~
+
+Each reference run is accumulated into ``SI`` and ``SQ``, signed 16-bit
+accumulators that are cleared at the start of the run and saturate at every
+addition (-32768 to 32767). A pilot run adds every pilot symbol as it is,
+because pilots are (1+j)/√2. A header run adds only its first 26 symbols
+(``n = 0`` to 25, the frame start being ``n = 0``), the start-of-frame field
+of the DVB-S2 standard (EN 302 307-1), section 5.5. Each of these is first
+turned to the (1+j) direction by its known π/2-BPSK value. The bits ``y_n``
+are the 26 bits of 0x18D2E82, most significant first (``y_0 = 0``,
+``y_1 = 1``, ``y_2 = 1``, ``y_3 = 0``).
+
+.. list-table:: Start-of-frame derotation before accumulation
+   :header-rows: 1
+
+   * - Symbol
+     - ``y_n = 0``
+     - ``y_n = 1``
+   * - ``n`` even
+     - (I, Q)
+     - (-I, -Q)
+   * - ``n`` odd
+     - (Q, -I), a turn by -j
+     - (-Q, I), a turn by +j
+
+The reference phase is formed from the estimator's vectoring CORDIC of
+(SI, SQ), which removes the eighth of a turn of the (1+j) direction::
+
+   phi = wrap20(z - 2^17)
+
+A pilot run's phase applies at its symbol 18 (counted from 0) and a header's
+at its symbol 13. The distances from the reference position to the nearest
+data symbol follow from the standard run lengths of 36 and 90 symbols.
+
+.. list-table:: Reference distances in symbols
+   :header-rows: 1
+
+   * - Reference
+     - ``d_open`` (to the first symbol after it)
+     - ``d_close`` (from the last symbol before it)
+   * - Pilot run
+     - 18
+     - 19
+   * - Header run
+     - 77
+     - 14
+
+Frequency
+~~~~~~~~~
+
+A segment of length ``L`` with opening phase ``phi_o`` and closing phase
+``phi_c`` gets its frequency from the phase difference over the distance
+between the two reference positions::
+
+   D      = d_open + (L - 1) + d_close
+   delta  = s20(phi_c - phi_o)
+   f_meas = sat(floor((2 * delta + D) / (2 * D)), -2^19, 2^19 - 1)
+
+   first segment of the frame:   f = f_meas
+   any later segment:            f = sat(f_prev + rhu((f_meas - f_prev) * FGAIN, 8),
+                                         -2^19, 2^19 - 1)
+   then                          f_prev = f
+
+``FGAIN`` (0 to 255) comes from the frame's table snapshot. ``f_prev``
+belongs to the frame and is undefined from the frame start until its first
+segment closes. A segment without a closing reference (forward-only) uses the
+frame's ``f_prev``, or 0 if it is the frame's first segment, and leaves
+``f_prev`` unchanged. The last segment of a frame, which the next header
+closes, uses its own frame's ``f_prev`` and ``FGAIN``.
+
+Decision quantities
+~~~~~~~~~~~~~~~~~~~
+
+The read path of each engine computes, for every symbol and ahead of the
+loop, the angle ``alpha`` (16-bit) and magnitude ``m`` (10-bit) with the
+vectoring CORDIC, and from them the ring, the scaled angle and the loop
+weight. None of these depends on the phase. The table fields are those of
+the frame's snapshot (*Carrier recovery interface*, section Constellation
+table).
+
+.. list-table:: Rings and points
+   :header-rows: 1
+
+   * - MODULATION
+     - Rings (``nrings``)
+     - Points ``P`` on ring 0, 1, 2
+   * - 0 QPSK
+     - 1
+     - 4
+   * - 1 8PSK
+     - 1
+     - 8
+   * - 2 16APSK (4+12)
+     - 2
+     - 4, 12
+   * - 3 32APSK (4+12+16)
+     - 3
+     - 4, 12, 16
+
+At frame start the sequential divider derives the inverse radii from the
+snapshot. They are ready before the header run ends. ::
+
+   inv_r = min(rhu_div(2^18, RADIUS_r), 65535)   for r = 0, 1, 2
+         = 65535                                  for RADIUS_r = 0
+
+For each symbol::
+
+   r   = min(nrings - 1, [m >= THRESH01] + [m >= THRESH12])
+   P   = points on ring r
+   A16 = (P * ((alpha - (OFFSET_r << 4)) mod 2^16)) mod 2^16
+   A20 = A16 << 4
+   q   = min(rhu(m * inv_r, 10), 1023)
+   k   = rhu(GAIN_r * q, 6)
+
+``[c]`` is 1 when ``c`` holds and 0 otherwise. ``k`` is 12-bit unsigned in
+units of 2^-14.
+
+Recursions
+~~~~~~~~~~
+
+One step takes the 20-bit phase ``theta`` past one symbol with its
+(``A20``, ``P``, ``k``), for direction ``s`` (+1 forward, -1 backward)::
+
+   e          = s20(A20 - P * theta)
+   c          = rhu(e * k, 14)
+   theta_next = wrap20(theta + s * f + c)
+
+The forward recursion runs in symbol order ``j = 0`` to ``L - 1``::
+
+   theta_F(0)   = wrap20(phi_o + d_open * f)
+   theta_F(j+1) = step(theta_F(j), symbol j, +1)
+
+The backward recursion runs from ``j = L - 1`` down to 0, only for a segment
+with a closing reference, and its track keeps 12 bits::
+
+   theta_B(L-1) = wrap20(phi_c - d_close * f)
+   theta_B(j-1) = step(theta_B(j), symbol j, -1)
+   tb(j)        = narrow12(theta_B(j))
+
+Combiner and output symbol
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Symbol ``j`` of a segment of length ``L`` is derotated by the forward phase
+corrected toward the backward phase, with a weight that rises linearly across
+the segment. A forward-only segment uses ``w = 0``. ::
+
+   dw      = rhu_div(2^16, L + 1)
+   w       = min((j + 1) * dw, 65535)
+   diff    = s20((tb(j) << 8) - theta_F(j))
+   corr    = rhu(diff * w, 16)
+   theta   = wrap20(theta_F(j) + corr)
+   theta12 = narrow12(theta)
+
+(``I_out``, ``Q_out``) is the derotation of the stored (``I_j``, ``Q_j``) by
+``theta12`` and replaces the stored entry. The streamer decides the output
+ring from the derotated symbol::
+
+   mag2 = I_out^2 + Q_out^2
+   ring = min(nrings - 1, [mag2 >= THRESH01^2] + [mag2 >= THRESH12^2])
+
+
+Recursion step
+--------------
+
+The decision-directed error is formed in the angle domain, so the loop holds
+only additions and one multiplication. Everything that does not depend on the
+phase (``alpha``, ``m``, the ring, ``A20`` and ``k``) is computed by the read
+path ahead of the loop, which then closes in three cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Operation
+   * - 1
+     - ``e = s20(A20 - P * theta)``, with ``P * theta`` by shift and add for
+       P = 4, 8, 12 and 16
+   * - 2
+     - ``c = rhu(e * k, 14)``
+   * - 3
+     - ``theta_next = wrap20(theta + s * f + c)``
+
+Each engine has two slots, interleaved so that they issue in two of every
+three cycles. The requirement of four cycles for one step is met
+with a cycle to spare, and no pipelining is added inside the loop. A slot
+whose next symbol's decision quantities are not yet ready, or whose track
+write would break the ring interlock, skips its step and holds its phase.
+
+
+Throughput
+----------
+
+Each slot advances one symbol every three cycles, so an engine with two slots
+processes 2/3 symbol per cycle in each direction, a third more than the 0.5
+data symbols per cycle required. At 1.1 GHz the requirement is
+0.5 × 1.1 GHz = 550 Msymbol/s. The margin is needed because segments differ in
+length. With only 0.5 per direction a 360-symbol last segment idles a slot,
+and 16APSK normal frames and 32APSK short frames then overflow the six
+segment buffers.
+
+The output streamer sends at most one beat per cycle, and read replies take
+at most one cycle in four, which leaves it 3/4 symbol per cycle. The sustained
+rate is measured by the workload run of the testbench and is reported in
+runs/ and the README.
+
+
+Segment schedule
+----------------
+
+A segment passes through four phases:
+
+#. Fill. The framer writes its symbols into the next segment buffer, and the
+   estimator forms the closing reference once the reference run has ended.
+#. Backward pass. The first backward slot that is idle, and whose ring can
+   take a new track, runs the segment from its closing reference and writes
+   its track into that slot's phase-track buffer.
+#. Forward pass. The first free forward slot runs the segment from its
+   opening reference. The combiner reads the track from the buffer that holds
+   it and writes each derotated word back into the segment buffer.
+#. Output. The streamer sends the derotated symbols in order as soon as each
+   word has been written back.
+
+Backward jobs and forward jobs are each dispatched in segment order, and only
+one job starts in a cycle. The start phases and the frequency of a job
+(``theta_B(L-1)``, ``theta_F(0)``, ``f`` and ``dw``) are formed by the
+segment control from the estimator's results before the job starts. A forward
+job with a track starts once its backward pass has written its last track
+word. A forward-only segment needs no backward pass and starts its forward
+pass directly. The streamer may read word ``n`` of a segment once the forward
+pass has written that word back and the write has reached the macro.
+
+Segment buffers are allocated in cyclic order (S0, S1 and so on to S5, then
+S0 again) and freed when the streamer has sent the last symbol of their
+segment. Because output leaves in segment order, buffers free in the same
+cyclic order.
+
+The schedule model (``model/schedule.py``), a cycle model of this schedule,
+shows that six segment buffers suffice at 0.5 data symbols per cycle for each
+of the eight frame types, for random frame-by-frame mixes and for input at the
+burst bound. It also fixes the burst bound of the input contract at
+B = 64 data symbols.
+
+Phase-track rings
+~~~~~~~~~~~~~~~~~
+
+Backward slot ``b`` writes its tracks into phase-track buffer ``T_b`` only. A
+buffer is a ring of 256 words of ten phases (2,560 phases). A full track of
+1,440 phases takes 144 words, so the ring holds one full track and 112 words
+more. A track of length ``L`` takes ``W = ceil(L / 10)`` words, and phase
+``j`` lies in lane ``j mod 10`` of word ``j / 10``, counted from the track's
+base word in the track's own address direction.
+
+Consecutive tracks in one ring run in opposite address directions. A new
+track is placed beside the one being read, and its writer follows that
+track's reader round the ring, so it overwrites only words that have been
+read. The backward pass can thus run ahead of the combiner by the free space.
+An interlock on the two pointers enforces this at any rate:
+
+* word ``n_w`` of track ``k+1`` (counted from 0 in write order) may be
+  written only while ``n_w < 256 - W_k + n_r``, where ``n_r`` is the number of
+  words of track ``k`` already read by its forward pass,
+* track ``k-1`` must be completely read before track ``k+1`` starts.
+
+A forward job reads the oldest unread track of the ring that its backward
+slot wrote.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Instances
+     - Contents
+   * - Segment buffer (6)
+     - ``u_seg0`` to ``u_seg5``
+     - One segment of up to 1,440 symbols in 240 words of six 21-bit
+       entries. After the forward pass each entry holds the derotated symbol.
+   * - Phase-track buffer (2)
+     - ``u_trk0``, ``u_trk1``
+     - A ring of 2,560 12-bit phases in 256 words of ten.
+
+Each buffer is one ``fakeram_256x128`` (instance ``u_ram``) behind a
+``cr_sram_wrapper``. Entry ``j`` of a segment lies in word ``j / 6``, lane
+``j mod 6``, at bits ``[21*lane +: 21]`` as {last, Q[9:0], I[9:0]}, and bits
+127:126 are zero. The last bit marks the last symbol of a frame and is
+copied into the derotated entry. A track word holds phase ``j`` at bits
+``[12*lane +: 12]``, and bits 127:120 are zero. The last word of a segment or
+track keeps its unused lanes zero.
+
+The macro has no write mask, so every write covers the whole 128-bit word.
+The kit's behavioural model of the macro ORs written data into the stored
+word. The sign-off simulations correct this, and any other simulation of the
+block must use a model with plain word writes.
+
+Port schedule
+~~~~~~~~~~~~~
+
+The single port of each macro serves its requesters by a fixed four-cycle
+schedule. A
+free-running counter ``port_phase`` (reset to 0) is distributed from the top,
+and each requester presents its request from its own registers in the cycle
+of its phase. The top multiplexes the requests of each phase onto the
+macro's wrapper. Two slots of one engine never address the same buffer at
+once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``port_phase``
+     - Segment buffers
+     - Phase-track buffers
+   * - 0
+     - framer write
+     - backward slot ``b`` writes ``T_b``
+   * - 1
+     - backward read (either slot)
+     - forward slot 0 read
+   * - 2
+     - forward read or write-back (either slot)
+     - forward slot 1 read
+   * - 3
+     - streamer read
+     - idle
+
+A word carries six symbols or ten phases, so one access in four cycles gives
+1.5 symbols or 2.5 phases per cycle. Every requester has at least 1.5 times
+its peak need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requester
+     - Peak need
+     - Granted
+     - Ratio
+   * - Framer write
+     - 1 symbol per cycle
+     - 1.5 symbols per cycle
+     - 1.5
+   * - Backward read, one slot on one buffer
+     - 1/3 symbol per cycle
+     - 1.5 symbols per cycle
+     - 4.5
+   * - Forward read and write-back, one slot on one buffer
+     - 2 accesses per 18 cycles
+     - 4.5 accesses per 18 cycles
+     - 2.25
+   * - Streamer read
+     - 1 symbol per cycle
+     - 1.5 symbols per cycle
+     - 1.5
+   * - Track write or read, one slot
+     - 1/3 phase per cycle
+     - 2.5 phases per cycle
+     - 7.5
+
+A read presented in cycle ``c`` returns its data to the requester, already
+selected by buffer number, in cycle ``c + 5`` (``RD_LAT``). The five stages
+are the central request register, the wrapper's input register, the macro,
+the wrapper's output register and the central return register.
+
+The wrapper registers the macro's address, data, write and enable inputs and
+its read data beside the macro. Its data register bank is clock-gated by a
+valid write. The macro inputs need about 50 ps of hold, which delay cells in
+the wrapper supply.
+
+
+Clocking
+--------
+
+``clk_core`` is the only clock. It is the chip's 4.4 GHz converter clock
+divided by four, and the chip delivers the divided clock to this pin. Scan
+shift runs at 100 MHz on the same pin (mode ``shift``, 10 ns), and the
+functional mode is ``func`` (909 ps).
+
+The clock pin sits at the centre of the north edge. The tree runs a balanced
+trunk east and west from the centre on M5 to M7 and must hold insertion delay
+under 350 ps and skew under 80 ps at the SS, TT and FF corners, so that the
+chip can balance eight copies. Flip-flops and the clock tree use LVT cells.
+The project's scripts report insertion delay and skew at each corner, and the
+figures are reported in runs/ and the README.
+
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk_core``. It is registered at
+the pin and again in a replicated register tree (``cr_reset_tree``) that
+gives each unit its own copy. The second stage is the internal reset, so it
+follows the pin by exactly two clock edges. The input stream passes through
+the same two register stages (``cr_input_stage``) before the framer, so each
+beat arrives together with the reset state that applied when it was sampled.
+A beat sampled with ``rst_n`` high is therefore accepted even in the first
+cycle after reset. The rules seen at the ports are given in *Carrier recovery
+interface*, section Reset.
+
+Every valid, state and counter register is reset. Datapath registers may go
+without reset. A four-state simulation checks that no control output is
+unknown after reset.
+
+
+Scan and clock gating
+---------------------
+
+Every clock gate is the kit's ``ICGx1_ASAP7_75t_L`` inside the one wrapper
+module ``cr_clock_gate``, with the test enable tied to ``scan_en`` so that
+gated registers shift. Gating is coarse and one level deep. It serves
+register banks of 16 bits or more that share one load enable, which are each
+table entry, the job parameters of each recursion slot and the data registers
+of each memory wrapper. A clock gate never drives another, so gated and free
+branches of the tree have the same depth.
+
+The design is full scan with eight chains. A project script swaps every
+flip-flop for its SDFH twin after the floorplan, because the flow's
+scan_replace fails on ASAP7, and stitches the chains by location after global
+placement. The chains balance to within one flip-flop and start and end on
+the north edge. The RTL declares ``scan_in[7:0]`` and ``scan_out[7:0]``,
+leaves ``scan_in`` unread and ties ``scan_out`` low, and ``scan_en`` is held
+at 0 in functional mode. A scan shift simulation runs through every chain.
+The chain lengths are reported in runs/ and the README.
+
+
+Floorplan
+---------
+
+The outline is a 4:1 rectangle with the long edges north and south.
+Utilization is counted as cells and macros over the core and starts at 54 %.
+With the estimate of 7,500 um² of cells and 8 × 1,405 um² = 11,240 um² of
+macros (16.72 by 84 um each), the core is about 34,700 um², or 372 by 93 um.
+The outline is sized once ``TABLE_ENTRIES`` is set, from a netlist in which
+the scan flip-flops are counted at their SDFH area (0.3645 um² against
+0.2916 um² for DFFHQN), and is frozen at RTL freeze. The frozen outline and the
+measured utilization are reported in runs/ and the README.
+
+The macros stand upright with their pin edge facing a logic channel. A macro
+facing west is placed in R0, because the macro's pins lie on its west edge,
+and a macro facing east is mirrored (MY). Back-to-back macros abut.
+
+.. list-table:: Macro row from west to east
+   :header-rows: 1
+
+   * - Position
+     - Instance
+     - Pins face
+     - Orientation
+     - Wrapper placed in
+   * - west channel
+     -
+     -
+     -
+     - holds the wrapper of S0
+   * - S0
+     - ``u_seg0/u_ram``
+     - west
+     - R0
+     - west channel
+   * - S1
+     - ``u_seg1/u_ram``
+     - east
+     - MY
+     - second channel
+   * - second channel
+     -
+     -
+     -
+     - holds the wrappers of S1 and S2
+   * - S2
+     - ``u_seg2/u_ram``
+     - west
+     - R0
+     - second channel
+   * - T0
+     - ``u_trk0/u_ram``
+     - east
+     - MY
+     - central region
+   * - central region
+     -
+     -
+     -
+     - holds the wrappers of T0 and T1
+   * - T1
+     - ``u_trk1/u_ram``
+     - west
+     - R0
+     - central region
+   * - S3
+     - ``u_seg3/u_ram``
+     - east
+     - MY
+     - third channel
+   * - third channel
+     -
+     -
+     -
+     - holds the wrappers of S3 and S4
+   * - S4
+     - ``u_seg4/u_ram``
+     - west
+     - R0
+     - third channel
+   * - S5
+     - ``u_seg5/u_ram``
+     - east
+     - MY
+     - east channel
+   * - east channel
+     -
+     -
+     -
+     - holds the wrapper of S5
+
+The central region is about 190 um wide. The framer, the estimator and the
+table sit toward the north edge, close to the input pins, and the recursions,
+the combiner and the streamer toward the south edge, close to the output
+pins. At 372 um the four channels share the remaining width of about 48 um.
+The end macros lie about 170 um from the centre, so every bus between a
+wrapper and the central region is registered at both ends and has one full
+cycle to cross. Each half of the row carries about 700 horizontal wires. They
+run on M6 over the inner macros, which block M1 to M4, and on M2, M4 and M6
+in the bands above and below the macros.
+
+Input pins sit on the north edge above the framer and output pins on the
+south edge below the streamer. Each output I/Q bit has the x position of the
+input bit with the same number. The clock, reset and scan pins are on the
+north edge, with the clock pin at the centre. The pin order is kept in the
+pin-order file that is handed to the chip.
+
+
+Power grid
+----------
+
+Signals route on M1 to M7, and M8 and M9 carry power. The grid has followpin
+rails on M1 and M2, vertical straps on M5 that also cross the macros' M4
+supply pins, and straps on M8 and M9. The M8 and M9 pitch divides the block
+width, so the straps of eight abutted copies line up. The supply pins are the
+M9 straps.
+
+The specification's limit on static IR drop is 2 % on each rail, analysed
+with 2 mW for each macro and the cells' power from the workload run. The
+measured drop is reported in runs/ and the README.
+
+
+Timing budgets
+--------------
+
+Setup is timed at SS (0.63 V, 100 °C) with 5 % OCV and 27 ps uncertainty, and
+hold at SS and FF with 8 ps uncertainty. The input delay is 400 ps and the
+output delay 360 ps, since both neighbours abut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Register to register
+     - 909 − 27 = 882 ps
+   * - Input pin to first register
+     - 909 − 400 − 27 = 482 ps, with the first register placed at the pin
+   * - Last register to output pin
+     - 909 − 360 − 27 = 522 ps, with the last register placed at the pin and
+       no logic after it
+   * - Macro read
+     - 218 ps clock to output in the typical view, planned as 316 ps at SS
+       (1.45 times, as the kit's cells slow), into the wrapper's register
+   * - Wrapper to central region
+     - one cycle for at most 200 um on M4 to M7
+   * - Recursion step
+     - three cycles against the four allowed
+
+Port budgets count from the mean clock arrival at the registers, to which the
+chip balances the eight copies, so the insertion delay is not charged to
+them a second time. Reply and tag multiplexing sits ahead of the output
+registers.
+
+The macro's Liberty is typical only. Sign-off times it with a 10 % derate,
+which gives 240 ps, so a wrapper read path needs about 76 ps of slack at SS
+to meet the planned 316 ps. Every figure that rests on the typical-only
+view is an estimate. Logic between registers is held to about 25 gate
+levels.
+
+The Vt mix uses LVT for flip-flops and the clock tree, SLVT on critical paths
+up to the specification's 28 % of cells, and RVT where it saves leakage.
+Setup and hold slack at each corner are reported in runs/ and the README.
+
+
+Verification
+------------
+
+The reference model in ``model/`` computes every figure above exactly, and
+its stimulus generator writes frames of the four constellations with
+frame-by-frame changes, frequency offsets up to 1e-4 of the symbol rate,
+phase noise and white noise, together with the expected output. The
+self-checking testbench ``tb/carrier_recovery_tb.sv`` is written from this
+specification and *Carrier recovery interface* by another author, reads
+these vectors and compares every output beat.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - qpsk, psk8, apsk16, apsk32
+     - One constellation alone, normal and short frames with pilots,
+       frequency offset, phase noise and white noise
+   * - mixed
+     - Frame-by-frame changes among the four constellations and several
+       table entries
+   * - workload
+     - All eight frame types with frame-by-frame changes, data at 0.5 per
+       cycle with bursts at the bound, ending with a status read that expects
+       every flag clear. Prints ``FIGURE throughput_msps`` and gives the
+       activity for power
+   * - config
+     - Table writes and reads during traffic, a read right after a write,
+       reads at the outstanding bound and beyond it, status read and clear
+   * - flush
+     - A stream that ends with a flush, and a flush in mid-frame followed by
+       recovery at the next frame start
+   * - overflow
+     - Input beyond the burst bound, overflow and recovery at a later frame
+       start
+   * - errors
+     - Conflicting tags, an over-long segment, an index beyond
+       ``TABLE_ENTRIES`` (when it is below 32) and phases within one 12-bit
+       step of a full turn
+   * - reset
+     - Reset alone in mid-traffic, and a frame start in the first cycle
+       after reset

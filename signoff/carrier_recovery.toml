@@ -1,0 +1,28 @@
+include = "signoff/carrier_recovery.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/carrier_recovery/base/1_synth.v"
+odb = "build/flow/results/carrier_recovery/base/6_final.odb"
+gds = "build/flow/results/carrier_recovery/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/carrier_recovery_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/carrier_recovery_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement; the RTL declares the ports, ties scan_out low and leaves scan_in unread"
+
+[power]
+workload = "test=workload"
