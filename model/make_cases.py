@@ -1,0 +1,449 @@
+import argparse
+import os
+import sys
+import time
+
+from model.carrier_model import CarrierModel, format_items
+from model.dvbs2 import (BURST_BOUND, OPCODE_FLUSH, OPCODE_IGNORED, OPCODE_WRITE, TAG_CONFIG, Channel, Stream,
+                         burst_excess, config_header, data_symbol_count, fill)
+
+CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+TAIL = 30000
+RESET_CYCLES = 8
+NOMINAL_ESN0_DB = (14.0, 18.0, 20.0, 23.0)
+STATUS = 31
+
+
+class Case:
+    def __init__(self, name, text, stream, mode="strict"):
+        self.name = name
+        self.text = text
+        self.stream = stream
+        self.mode = mode
+        self.measure = None
+        self.require = []
+        self.overflow_frame = None
+        self.model = None
+
+
+def new_stream(seed, frequency, phase_noise=0.1):
+    stream = Stream(seed, Channel(frequency=frequency, phase=0.1 * seed, phase_noise=phase_noise))
+    stream.reset(RESET_CYCLES)
+    return stream
+
+
+def frame(stream, entry, size, **options):
+    modulation = stream.table[entry]["MODULATION"]
+    stream.channel.esn0_db = NOMINAL_ESN0_DB[modulation]
+    return stream.frame(entry, size, **options)
+
+
+def insert(inserts, position):
+    return inserts.setdefault(position, [])
+
+
+def terminate(stream, entry):
+    # the closing header ends the last segment, and its one data symbol stays open
+    frame(stream, entry, "short", truncate=1)
+    stream.read(0, STATUS)
+
+
+# single constellation runs
+def case_qpsk():
+    stream = new_stream(1, 0.9e-4)
+    frame(stream, 0, "normal")
+    frame(stream, 0, "short")
+    terminate(stream, 0)
+    return Case("qpsk", "QPSK normal and short frames, table entry 0", stream)
+
+
+def case_psk8():
+    stream = new_stream(2, -0.7e-4)
+    frame(stream, 1, "short")
+    frame(stream, 1, "short")
+    terminate(stream, 1)
+    return Case("psk8", "8PSK short frames, table entry 1", stream)
+
+
+def case_apsk16():
+    stream = new_stream(3, 1.0e-4)
+    frame(stream, 2, "normal")
+    frame(stream, 2, "short")
+    terminate(stream, 2)
+    return Case("apsk16", "16APSK normal and short frames, table entry 2", stream)
+
+
+def case_apsk32():
+    stream = new_stream(4, -1.0e-4)
+    frame(stream, 3, "normal")
+    frame(stream, 3, "short")
+    terminate(stream, 3)
+    return Case("apsk32", "32APSK normal and short frames, table entry 3", stream)
+
+
+# frame by frame changes
+MIXED_ENTRIES = {
+    8: {0: 0, 1: 250, 6: 96, 9: 512, 12: 128},
+    9: {0: 1, 1: 280, 4: 1023, 5: 1023, 6: 40, 9: 256, 12: 32},
+    10: {0: 2, 1: 105, 2: 290, 4: 197, 6: 48, 7: 28, 9: 512, 10: 171, 12: 96},
+    11: {0: 3, 1: 60, 2: 165, 3: 290, 4: 112, 5: 227, 6: 80, 7: 24, 8: 12, 9: 512, 10: 171, 11: 0, 12: 200},
+}
+
+
+def case_mixed():
+    stream = new_stream(5, 0.5e-4)
+    for entry, registers in MIXED_ENTRIES.items():
+        for address, value in registers.items():
+            stream.write(entry, address, value)
+    stream.read(11, 12)
+    for entry, size in ((10, "short"), (9, "short"), (11, "short"), (8, "short")):
+        frame(stream, entry, size)
+
+    # a pilot block directly after the header opens the first segment
+    # ignored writes pad the block so that the two references end 66 beats apart
+    inserts = {}
+    for _ in range(15):
+        stream.write(12, 20, 0, into=insert(inserts, ("pilot", 0, 18)))
+    frame(stream, 3, "short", leading_pilots=True, inserts=inserts)
+    terminate(stream, 3)
+    return Case("mixed", "frame by frame changes among the four constellations and table entries 3, 8 to 11",
+                stream)
+
+
+# sustained workload
+WORKLOAD_MIX = ((0, "normal"), (1, "short"), (2, "normal"), (3, "short"),
+                (5, "normal"), (4, "short"), (7, "normal"), (6, "short"))
+
+
+def workload_inserts(stream, entry, size):
+    count = data_symbol_count(stream.table[entry]["MODULATION"], size)
+    inserts = {}
+    for start in range(0, count, 1440):
+        if min(1440, count - start) >= 1000:
+            insert(inserts, start + 400).append(fill())
+    return inserts
+
+
+def case_workload():
+    stream = new_stream(6, 0.6e-4)
+    entry, size = WORKLOAD_MIX[-1]
+    frame(stream, entry, size, inserts=workload_inserts(stream, entry, size))
+    numbers = [frame(stream, entry, size, inserts=workload_inserts(stream, entry, size))
+               for entry, size in WORKLOAD_MIX]
+    entry, size = WORKLOAD_MIX[0]
+    repeat = frame(stream, entry, size, inserts=workload_inserts(stream, entry, size), truncate=1440)
+    terminate(stream, 3)
+    case = Case("workload", "all eight frame types at 0.5 data symbols per cycle with bursts of B, "
+                "one repetition of the mix measured", stream)
+    case.measure = (numbers[0], repeat)
+    return case
+
+
+# configuration traffic
+def case_config():
+    stream = new_stream(7, -0.4e-4)
+
+    # defaults, masking and reserved addresses
+    stream.read(0, 1)
+    stream.read(3, 5)
+    stream.read(31, 12)
+    stream.read(2, 20)
+    stream.idle(32)
+    stream.write(12, 6, 0x3FF)
+    stream.read(12, 6)
+    stream.idle(16)
+    stream.write(12, 10, 0xABCDE)
+    stream.read(12, 10)
+    stream.idle(16)
+    stream.write(12, 20, 0x155)
+    stream.read(12, 20)
+    stream.idle(16)
+    stream.raw(config_header(OPCODE_IGNORED, 12, 6), TAG_CONFIG)
+    stream.read(12, 6)
+    stream.idle(16)
+
+    # a write to the entry of the frame in flight
+    inserts = {}
+    stream.write(3, 8, 24, into=insert(inserts, 500))
+    stream.read(3, 8, into=insert(inserts, 500))
+    for address in range(13):
+        stream.read(3, address, into=insert(inserts, 900))
+    stream.read(0, STATUS, into=insert(inserts, 2000))
+    stream.write(0, STATUS, 0x10, into=insert(inserts, 2100))
+    stream.read(0, STATUS, into=insert(inserts, 2200))
+    frame(stream, 3, "short", inserts=inserts)
+
+    # the next frame sees the new gain
+    inserts = {}
+    stream.write(3, 3, 290, into=insert(inserts, 100))
+    stream.write(3, 5, 225, into=insert(inserts, 100))
+    stream.read(3, 3, into=insert(inserts, ("pilot", 1, 5)))
+    stream.read(3, 5, into=insert(inserts, 1001))
+    frame(stream, 3, "short", inserts=inserts)
+
+    # a write one beat ahead of the frame start is seen, one inside the header is not
+    stream.write(3, 6, 72)
+    inserts = {}
+    stream.write(3, 7, 30, into=insert(inserts, ("header", 5)))
+    stream.read(3, 7, into=insert(inserts, ("header", 6)))
+    for _ in range(6):
+        stream.read(31, STATUS, into=insert(inserts, 1500))
+    stream.read(0, STATUS, into=insert(inserts, 1700))
+    stream.write(31, STATUS, 0x1F, into=insert(inserts, 1701))
+    frame(stream, 3, "short", inserts=inserts)
+    terminate(stream, 3)
+    return Case("config", "table writes and reads during traffic, outstanding read bound, status clear", stream)
+
+
+# flush
+def case_flush():
+    stream = new_stream(8, 0.7e-4)
+    frame(stream, 2, "short")
+
+    inserts = {}
+    stream.flush(into=insert(inserts, 2000))
+    stream.read(0, STATUS, into=insert(inserts, 2100))
+    frame(stream, 3, "short", inserts=inserts, truncate=2300)
+
+    inserts = {}
+    stream.flush(into=insert(inserts, ("pilot", 1, 10)))
+    frame(stream, 7, "short", inserts=inserts, truncate=1600)
+
+    frame(stream, 3, "short")
+    stream.flush()
+    stream.read(0, STATUS)
+    return Case("flush", "flush in mid segment, flush during a closing pilot block, stream ending with a flush",
+                stream)
+
+
+# overflow
+def case_overflow():
+    stream = new_stream(9, 0.5e-4)
+    frame(stream, 3, "short")
+    stream.read(0, STATUS)
+    stream.mark("burst")
+    stream.full_rate(True)
+    burst = frame(stream, 1, "normal")
+    stream.full_rate(False)
+    stream.mark("burst end")
+    stream.idle(15000)
+    frame(stream, 3, "short")
+    required = frame(stream, 7, "short")
+    terminate(stream, 3)
+    stream.write(0, STATUS, 0x01)
+    stream.read(0, STATUS)
+    case = Case("overflow", "an 8PSK normal frame at one data symbol per cycle, recovery at a later frame start",
+                stream, mode="lossy")
+    case.require = [required]
+    case.overflow_frame = burst
+    return case
+
+
+# error flags
+def case_errors(table_entries):
+    stream = new_stream(10, 0.8e-4)
+
+    inserts = {}
+    for position, user in zip(range(300, 305), (0x006, 0x00A, 0x001, 0x00C, 0x003)):
+        stream.raw(0x12345 + position, user | 0x030, into=insert(inserts, position))
+    stream.raw(0x2A2A2, 0x00E, into=insert(inserts, ("pilot", 1, 20)))
+    stream.read(0, STATUS, into=insert(inserts, 1600))
+    stream.write(0, STATUS, 0x08, into=insert(inserts, 1700))
+    stream.read(0, STATUS, into=insert(inserts, 1800))
+    frame(stream, 3, "short", inserts=inserts)
+
+    inserts = {}
+    stream.read(0, STATUS, into=insert(inserts, 1500))
+    stream.write(0, STATUS, 0x02, into=insert(inserts, 1600))
+    stream.read(0, STATUS, into=insert(inserts, 1650))
+    frame(stream, 3, "short", pilots=False, inserts=inserts, truncate=1700)
+
+    frame(stream, 3, "short")
+    if table_entries < 32:
+        inserts = {}
+        stream.write(table_entries, 1, 200, into=insert(inserts, 100))
+        stream.read(table_entries, 1, into=insert(inserts, 200))
+        stream.read(table_entries, STATUS, into=insert(inserts, 300))
+        stream.write(0, STATUS, 0x04, into=insert(inserts, 400))
+        stream.read(0, STATUS, into=insert(inserts, 450))
+        frame(stream, 3, "short", index=table_entries, inserts=inserts, truncate=500)
+
+    # phases within one 12-bit step below a full turn
+    saved = (stream.channel.frequency, stream.channel.phase_noise)
+    stream.channel.frequency = 0.0
+    stream.channel.phase_noise = 0.0
+    stream.channel.phase = -64.0 / (1 << 20)
+    stream.channel.esn0_db = 60.0
+    stream.frame(3, "short")
+    stream.channel.frequency, stream.channel.phase_noise = saved
+    terminate(stream, 3)
+    return Case("errors", "conflicting tags, over-long segment, index beyond TABLE_ENTRIES when below 32, "
+                "phases just below a full turn", stream)
+
+
+# resets
+def case_reset():
+    stream = new_stream(11, -0.6e-4)
+    inserts = {}
+    stream.write(0, 1, 280, into=insert(inserts, 100))
+    stream.read(0, 1, into=insert(inserts, 101))
+    frame(stream, 1, "short", inserts=inserts, truncate=4500)
+    stream.reset(6)
+
+    inserts = {}
+    stream.read(0, 1, into=insert(inserts, 50))
+    first = frame(stream, 3, "short", inserts=inserts)
+    frame(stream, 2, "short", truncate=2000)
+    stream.reset(5)
+
+    stream.read(2, 7)
+    second = frame(stream, 3, "short")
+    terminate(stream, 3)
+    case = Case("reset", "resets in mid traffic, a frame start and a read in the first cycle after reset",
+                stream, mode="lossy")
+    case.require = [first, second]
+    return case
+
+
+def reference_spacing(lines):
+    """Fewest input beats between the ends of two successive references."""
+    run = None
+    last_end = None
+    pending_write = False
+    beats = 0
+    fewest = None
+    for rst_n, valid, data, user in lines:
+        if not rst_n:
+            run = last_end = None
+            pending_write = False
+            continue
+        if not valid:
+            continue
+        beats += 1
+        tag = user & 0xF
+        if tag == TAG_CONFIG:
+            if pending_write:
+                pending_write = False
+            elif data >> 18 == OPCODE_WRITE:
+                pending_write = True
+            elif data >> 18 == OPCODE_FLUSH:
+                run = last_end = None
+            continue
+        start = tag == 0x5
+        if not (start or tag in (0x0, 0x2, 0x4)):
+            continue
+        if run is not None and (start or tag == 0x0 or (tag == 0x2 and run == "header")):
+            if last_end is not None:
+                spacing = beats - last_end
+                fewest = spacing if fewest is None else min(fewest, spacing)
+            last_end = beats
+            run = None
+        if start:
+            run = "header"
+        elif tag == 0x2 and run is None:
+            run = "pilot"
+    return fewest
+
+
+def write_case(case, table_entries, folder):
+    lines, meta, marks, wasted = case.stream.schedule()
+    window = None
+    if case.overflow_frame is not None:
+        window = (marks["burst"], marks["burst end"])
+    model = CarrierModel(table_entries, window)
+    items = model.run_lines(lines)
+    case.model = model
+    if model.frame_count != len(case.stream.frames):
+        raise RuntimeError("%s: frame numbering differs" % case.name)
+
+    # input contract
+    if window is None:
+        excess = burst_excess(lines)
+    else:
+        excess = max(burst_excess(lines, 0, window[0]), burst_excess(lines, window[1]))
+    if excess > BURST_BOUND:
+        raise RuntimeError("%s: %.1f data symbols above the burst bound" % (case.name, excess))
+    spacing = reference_spacing(lines)
+    if spacing is not None and spacing < 64:
+        raise RuntimeError("%s: two references end %d beats apart" % (case.name, spacing))
+
+    header = ["# generated by model/make_cases.py, do not edit by hand",
+              "# %s: %s" % (case.name, case.text),
+              "# TABLE_ENTRIES %d, burst bound B %d" % (table_entries, BURST_BOUND)]
+    in_path = os.path.join(folder, case.name + ".in")
+    with open(in_path, "w") as handle:
+        handle.write("\n".join(header) + "\n")
+        if window is not None:
+            handle.write("# overflow-window %d %d\n" % window)
+        handle.write("# rst_n tvalid tdata tuser\n")
+        handle.write("".join("%d %d %05x %03x\n" % line for line in lines))
+
+    exp_path = os.path.join(folder, case.name + ".exp")
+    with open(exp_path, "w") as handle:
+        handle.write("\n".join(header) + "\n")
+        handle.write("MODE %s\n" % case.mode)
+        handle.write("TAIL %d\n" % TAIL)
+        if case.measure is not None:
+            handle.write("MEASURE %d %d\n" % case.measure)
+        for number in case.require:
+            handle.write("REQUIRE %d\n" % number)
+        handle.write("\n".join(format_items(items)) + "\n")
+
+    symbols = sum(1 for item in items if item[0] == "S")
+    replies = sum(1 for item in items if item[0] == "R")
+    data = sum(1 for line in lines if line[0] and line[1] and line[3] & 0xF == 0)
+    print("%-9s %7d lines %7d data %7d symbols %3d replies  excess %5.1f  spacing %4d  %6.1f kB %6.1f kB"
+          % (case.name, len(lines), data, symbols, replies, excess, spacing,
+             os.path.getsize(in_path) / 1e3, os.path.getsize(exp_path) / 1e3))
+    return lines, meta, wasted
+
+
+def check_workload(case, lines, meta, wasted):
+    frame_a, frame_b = case.measure
+    starts = {}
+    for line in sorted(meta):
+        starts.setdefault(meta[line][2], line)
+    first, last = starts[frame_a], starts[frame_b]
+    data = sum(1 for line in range(first, last) if lines[line][1] and lines[line][3] & 0xF == 0)
+    lost = [line for line in wasted if first <= line < last]
+    print("workload window: frames %d to %d, %d data symbols in %d cycles, %d tokens lost"
+          % (frame_a, frame_b, data, last - first, len(lost)))
+    if 2 * data != last - first or lost:
+        raise RuntimeError("workload window is not at exactly 0.5 data symbols per cycle")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="writes the bench vectors under tests/cases")
+    parser.add_argument("--table-entries", type=int, default=32)
+    parser.add_argument("--out", default=CASES, help="folder for the .in and .exp files")
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+
+    builders = {"qpsk": case_qpsk, "psk8": case_psk8, "apsk16": case_apsk16, "apsk32": case_apsk32,
+                "mixed": case_mixed, "workload": case_workload, "config": case_config,
+                "flush": case_flush, "overflow": case_overflow,
+                "errors": lambda: case_errors(args.table_entries), "reset": case_reset}
+    names = args.names or list(builders)
+    os.makedirs(args.out, exist_ok=True)
+    start = time.time()
+    total = 0
+    for name in names:
+        case = builders[name]()
+        lines, meta, wasted = write_case(case, args.table_entries, args.out)
+        total += len(lines)
+        if name == "workload":
+            check_workload(case, lines, meta, wasted)
+        if name == "errors":
+            print("errors: %d output symbols saturate in narrow12" % case.model.saturated)
+            if case.model.saturated == 0:
+                raise RuntimeError("no output symbol reaches the saturating branch of narrow12")
+        if name == "config":
+            print("config: %d reads dropped at the outstanding bound" % case.model.dropped_reads)
+            if case.model.dropped_reads == 0:
+                raise RuntimeError("no read reaches the outstanding bound")
+    print("total %d input lines, %.1f s" % (total, time.time() - start))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
