@@ -98,7 +98,7 @@ off, so the front end must keep to the contract given in *Carrier recovery
 interface*, section Input contract:
 
 * in any window of ``n`` cycles at most ``n/2 + B`` data symbols, with
-  B = 64 data symbols,
+  B = 448 data symbols,
 * at least 64 input beats between the ends of two successive references,
 * header runs of 90 symbols and pilot runs of 36.
 

@@ -175,7 +175,7 @@ Input contract
 The input stream must keep to these rules:
 
 * **Burst bound.** In any window of ``n`` consecutive cycles at most
-  ``n/2 + B`` data symbols are presented, with B = 64 data symbols. Pilot,
+  ``n/2 + B`` data symbols are presented, with B = 448 data symbols. Pilot,
   header and configuration beats may come in every cycle. Above the bound the
   block may overflow (flag OVERFLOW, recovery at a later frame start).
 * **Reference spacing.** Two successive references must end at least 64

@@ -490,7 +490,7 @@ The schedule model (``model/schedule.py``), a cycle model of this schedule,
 shows that six segment buffers suffice at 0.5 data symbols per cycle for each
 of the eight frame types, for random frame-by-frame mixes and for input at the
 burst bound. It also fixes the burst bound of the input contract at
-B = 64 data symbols.
+B = 448 data symbols.
 
 Phase-track rings
 ~~~~~~~~~~~~~~~~~

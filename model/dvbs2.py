@@ -5,7 +5,7 @@ import numpy as np
 from model.carrier_model import REGISTERS, SOF_BITS, WIDTHS, default_entry
 
 # burst bound B: data symbols allowed above 0.5 per cycle in any window
-BURST_BOUND = 64
+BURST_BOUND = 448
 
 FRAME_BITS = {"normal": 64800, "short": 16200}
 BITS_PER_SYMBOL = (2, 3, 4, 5)

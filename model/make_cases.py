@@ -128,13 +128,16 @@ def case_workload():
     stream = new_stream(6, 0.6e-4)
     entry, size = WORKLOAD_MIX[-1]
     frame(stream, entry, size, inserts=workload_inserts(stream, entry, size))
+    # the first pass fills the buffers, the second is measured in steady state
+    for entry, size in WORKLOAD_MIX:
+        frame(stream, entry, size, inserts=workload_inserts(stream, entry, size))
     numbers = [frame(stream, entry, size, inserts=workload_inserts(stream, entry, size))
                for entry, size in WORKLOAD_MIX]
     entry, size = WORKLOAD_MIX[0]
     repeat = frame(stream, entry, size, inserts=workload_inserts(stream, entry, size), truncate=1440)
     terminate(stream, 3)
     case = Case("workload", "all eight frame types at 0.5 data symbols per cycle with bursts of B, "
-                "one repetition of the mix measured", stream)
+                "the second pass of the mix measured", stream)
     case.measure = (numbers[0], repeat)
     return case
 
@@ -293,7 +296,10 @@ def case_reset():
     inserts = {}
     stream.read(0, 1, into=insert(inserts, 50))
     first = frame(stream, 3, "short", inserts=inserts)
+    # the required frame drains through both passes before the next reset
     frame(stream, 2, "short", truncate=2000)
+    frame(stream, 2, "short", truncate=4000)
+    frame(stream, 2, "short", truncate=3000)
     stream.reset(5)
 
     stream.read(2, 7)

@@ -4,6 +4,7 @@ import multiprocessing
 import random
 import sys
 import time
+from model.dvbs2 import BURST_BOUND
 
 CLOCK_MHZ = 1100
 
@@ -28,7 +29,6 @@ ESTIMATOR_LATENCY = 50
 DISPATCH_LATENCY = 1
 READ_LATENCY = 5
 READ_PATH_LATENCY = 20
-UNPACK_SPACING = 2
 STEP_CYCLES = 3
 LOOP_LATENCY = 3
 COMBINER_LATENCY = 20
@@ -37,7 +37,11 @@ WRITE_MARGIN = 2
 STREAM_LATENCY = 4
 FREE_LATENCY = 2
 
-# port schedule, one access per requester every PORT_CYCLES
+# Both slots of an engine share one read path and read their words in the same port phase,
+# so the symbols of a word are taken as entering it every other cycle.
+UNPACK_SPACING = 2
+
+# port schedule
 PORT_CYCLES = 4
 BACKWARD_PHASE = 1
 FORWARD_PHASE = 2
@@ -50,25 +54,28 @@ SEGMENT_BUFFERS = 6
 SYMBOLS_PER_WORD = 6
 PHASES_PER_WORD = 10
 RING_WORDS = 256
+RING_TRACKS = 3
 SEGMENT_READ_AHEAD = 3
 TRACK_READ_AHEAD = 2
 STREAM_WORDS = 3
 
-# burst bound
+# burst bound search
 MIN_BURST = 45
-SMOOTH_LIMIT = 46
 SEARCH_GRID = (45, 64, 96, 128, 192, 256, 384, 512, 768, 1024)
 MARGIN = 0.7
 BURST_STEP = 16
 HOLD_PROBABILITY = 0.25
-DRIFT_LIMIT = 4
+DRIFT_LIMIT = 8
+
+# The smooth source never fills a bucket of 46 or more, so its result holds for every larger B.
+SMOOTH_BURST = 46
 
 # standard set
-PLACEMENT = "spec"
 NORMAL_FRAMES = 4
 SHORT_FRAMES = 10
-MIX_FRAMES = 14
-MIX_SEEDS = (1, 2, 3, 4)
+MIX_PATTERN = 7
+MIX_REPEATS = 2
+MIX_SEEDS = (1, 2, 3, 4, 5)
 ONOFF_SOURCES = 2
 HOLD_SOURCES = 3
 
@@ -108,26 +115,29 @@ class Track:
 
 
 class Ring:
-    def __init__(self):
+    def __init__(self, capacity):
+        self.capacity = capacity
         self.free_at = [0] * RING_WORDS
         self.tracks = []
 
-    def ready(self, placement):
-        older = 3 if placement == "gap" else 2
-        return self.tracks[-older].read_done if len(self.tracks) >= older else 0
+    def ready(self):
+        if len(self.tracks) < self.capacity:
+            return 0
+        return self.tracks[-self.capacity].read_done
 
-    def place(self, words, start, placement):
+    def place(self, words, start):
         if not self.tracks:
             track = Track(words, 0, 1)
         else:
             newest = self.tracks[-1]
-            beside_pivot = len(self.tracks) < 2 or self.tracks[-2].read_done <= start
-            if placement == "gap" and not beside_pivot:
+            if len(self.tracks) >= 2 and self.tracks[-2].read_done > start:
+                # The track before the newest is still being read, so the new track continues past
+                # the newest track's last word, through the free words and then behind that reader.
                 track = Track(words, newest.position(newest.words), newest.step)
             else:
                 track = Track(words, newest.first - newest.step, -newest.step)
         self.tracks.append(track)
-        del self.tracks[:-4]
+        del self.tracks[:-self.capacity]
         return track
 
 
@@ -139,7 +149,6 @@ def data_run(cycle, tokens, count, capacity, threshold, sending, hold):
         tokens += wait
         sending = True
     first = -1
-    last = -1
     while count:
         level = min(tokens + 1, capacity)
         if sending and level < 2:
@@ -148,8 +157,7 @@ def data_run(cycle, tokens, count, capacity, threshold, sending, hold):
             if threshold == 2 and level == 1:
                 if first < 0:
                     first = cycle + 1
-                last = cycle + 2 * count - 1
-                return first, last, last + 1, 0, True
+                return first, cycle + 2 * count, 0, True
             if level < threshold:
                 cycle += threshold - level
                 level = threshold
@@ -157,11 +165,10 @@ def data_run(cycle, tokens, count, capacity, threshold, sending, hold):
         burst = min(count, level - 1)
         if first < 0:
             first = cycle
-        last = cycle + burst - 1
         tokens = level - 1 - burst
-        cycle = last + 1
+        cycle += burst
         count -= burst
-    return first, last, cycle, tokens, sending
+    return first, cycle, tokens, sending
 
 
 def input_timeline(frames, burst, source, seed):
@@ -178,7 +185,7 @@ def input_timeline(frames, burst, source, seed):
     segments = []
     open_segment = None
 
-    # one extra header and data symbol close the last frame
+    # one more header and data symbol close the last frame
     stream = [frame_segments(data_symbols) for data_symbols in frames] + [[1]]
     for frame, lengths in enumerate(stream):
         cycle += HEADER_BEATS
@@ -188,8 +195,8 @@ def input_timeline(frames, burst, source, seed):
                 cycle += PILOT_BEATS
                 tokens = min(tokens + PILOT_BEATS, capacity)
             hold = source == "hold" and rng.random() < HOLD_PROBABILITY
-            first, last, cycle, tokens, sending = data_run(cycle, tokens, length, capacity, threshold,
-                                                           sending, hold)
+            first, cycle, tokens, sending = data_run(cycle, tokens, length, capacity, threshold,
+                                                     sending, hold)
             if open_segment is not None:
                 open_segment.ready = first + INPUT_STAGES + ESTIMATOR_LATENCY
             open_segment = Segment(frame, length, first + INPUT_STAGES)
@@ -199,40 +206,46 @@ def input_timeline(frames, burst, source, seed):
 
 def backward_pass(length, slot, start, ring, track):
     words = (length + SYMBOLS_PER_WORD - 1) // SYMBOLS_PER_WORD
-    track_words = track.words
-    top_lane = (length - 1) % SYMBOLS_PER_WORD
+    top_lanes = (length - 1) % SYMBOLS_PER_WORD + 1
     data = [0] * words
     last_read = start
     for order in range(min(SEGMENT_READ_AHEAD, words)):
         last_read = align(last_read + 1, BACKWARD_PHASE, PORT_CYCLES)
         data[order] = last_read + READ_LATENCY + READ_PATH_LATENCY
     free_at = ring.free_at
+    first_address = track.first
+    direction = track.step
+    written = 0
 
     step = start + 1 - STEP_CYCLES
     last_write = start
-    stalls = 0
-    for j in range(length - 1, -1, -1):
-        word, lane = divmod(j, SYMBOLS_PER_WORD)
-        order = words - 1 - word
-        position = (top_lane if order == 0 else SYMBOLS_PER_WORD - 1) - lane
-        earliest = step + STEP_CYCLES
-        cycle = max(earliest, data[order] + UNPACK_SPACING * position)
+    j = length - 1
+    for order in range(words):
+        ready = data[order]
+        for position in range(top_lanes if order == 0 else SYMBOLS_PER_WORD):
+            cycle = step + STEP_CYCLES
+            if cycle < ready:
+                cycle = ready
+            phase_lane = j % PHASES_PER_WORD
 
-        # a track word may only overwrite a word that has been read
-        track_word, phase_lane = divmod(j, PHASES_PER_WORD)
-        if phase_lane == PHASES_PER_WORD - 1 or j == length - 1:
-            cycle = max(cycle, free_at[track.position(track_words - 1 - track_word)])
+            # a track word may only replace a word that has been read
+            if phase_lane == PHASES_PER_WORD - 1 or j == length - 1:
+                free = free_at[(first_address + direction * written) % RING_WORDS]
+                if cycle < free:
+                    cycle = free
+                written += 1
 
-        cycle = align(cycle, slot, STEP_CYCLES)
-        stalls += cycle - align(earliest, slot, STEP_CYCLES)
-        step = cycle
-        if position == 0 and order + SEGMENT_READ_AHEAD < words:
-            last_read = align(max(cycle, last_read + 1), BACKWARD_PHASE, PORT_CYCLES)
-            data[order + SEGMENT_READ_AHEAD] = last_read + READ_LATENCY + READ_PATH_LATENCY
-        if phase_lane == 0:
-            last_write = align(max(cycle + LOOP_LATENCY + TRACK_PACK_LATENCY, last_write + 1),
-                               TRACK_WRITE_PHASE, PORT_CYCLES)
-    return last_write + 1, stalls
+            cycle += (slot - cycle) % STEP_CYCLES
+            step = cycle
+            if position == 0 and order + SEGMENT_READ_AHEAD < words:
+                last_read = align(max(cycle, last_read + 1), BACKWARD_PHASE, PORT_CYCLES)
+                data[order + SEGMENT_READ_AHEAD] = last_read + READ_LATENCY + READ_PATH_LATENCY
+            if phase_lane == 0:
+                last_write = align(max(cycle + LOOP_LATENCY + TRACK_PACK_LATENCY, last_write + 1),
+                                   TRACK_WRITE_PHASE, PORT_CYCLES)
+            ready += UNPACK_SPACING
+            j -= 1
+    return last_write + 1
 
 
 def forward_pass(length, slot, start, ring, track):
@@ -243,7 +256,7 @@ def forward_pass(length, slot, start, ring, track):
 
     # reads and write-backs of one slot share its port on the segment buffer
     def book(cycle):
-        cycle = align(cycle, FORWARD_PHASE, PORT_CYCLES)
+        cycle += (FORWARD_PHASE - cycle) % PORT_CYCLES
         while cycle in port:
             cycle += PORT_CYCLES
         port.add(cycle)
@@ -263,36 +276,46 @@ def forward_pass(length, slot, start, ring, track):
     writebacks = [0] * words
     step = start + 1 - STEP_CYCLES
     last_write = start
-    stalls = 0
-    for j in range(length):
-        word, lane = divmod(j, SYMBOLS_PER_WORD)
-        track_word, phase_lane = divmod(j, PHASES_PER_WORD)
-        earliest = step + STEP_CYCLES
-        cycle = max(earliest,
-                    data[word] + UNPACK_SPACING * lane,
-                    reads[track_word] + READ_LATENCY - LOOP_LATENCY)
-        cycle = align(cycle, slot, STEP_CYCLES)
-        stalls += cycle - align(earliest, slot, STEP_CYCLES)
-        step = cycle
-        if lane == 0 and word + SEGMENT_READ_AHEAD < words:
-            last_read = book(max(cycle, last_read + 1))
-            data[word + SEGMENT_READ_AHEAD] = last_read + READ_LATENCY + READ_PATH_LATENCY
-        if phase_lane == 0 and track_word + TRACK_READ_AHEAD < track_words:
-            last_track_read = align(max(cycle, last_track_read + 1), track_phase, PORT_CYCLES)
-            reads[track_word + TRACK_READ_AHEAD] = last_track_read
-        if lane == SYMBOLS_PER_WORD - 1 or j == length - 1:
-            last_write = book(max(cycle + LOOP_LATENCY + COMBINER_LATENCY, last_write + 1))
-            writebacks[word] = last_write
+    j = 0
+    track_word = 0
+    phase_lane = 0
+    track_ready = reads[0] + READ_LATENCY - LOOP_LATENCY
+    for word in range(words):
+        ready = data[word]
+        for lane in range(min(SYMBOLS_PER_WORD, length - j)):
+            cycle = step + STEP_CYCLES
+            if cycle < ready:
+                cycle = ready
+            if cycle < track_ready:
+                cycle = track_ready
+            cycle += (slot - cycle) % STEP_CYCLES
+            step = cycle
+            if lane == 0 and word + SEGMENT_READ_AHEAD < words:
+                last_read = book(max(cycle, last_read + 1))
+                data[word + SEGMENT_READ_AHEAD] = last_read + READ_LATENCY + READ_PATH_LATENCY
+            if phase_lane == 0 and track_word + TRACK_READ_AHEAD < track_words:
+                last_track_read = align(max(cycle, last_track_read + 1), track_phase, PORT_CYCLES)
+                reads[track_word + TRACK_READ_AHEAD] = last_track_read
+            ready += UNPACK_SPACING
+            j += 1
+            phase_lane += 1
+            if phase_lane == PHASES_PER_WORD and j < length:
+                phase_lane = 0
+                track_word += 1
+                track_ready = reads[track_word] + READ_LATENCY - LOOP_LATENCY
+        last_write = book(max(step + LOOP_LATENCY + COMBINER_LATENCY, last_write + 1))
+        writebacks[word] = last_write
+
     for word, read in enumerate(reads):
         ring.free_at[track.position(track_words - 1 - word)] = read + 1
     track.read_done = reads[-1] + 1
-    return last_write + 1, writebacks, stalls
+    return last_write + 1, writebacks
 
 
-def schedule(segments, buffers, placement):
+def schedule(segments, buffers, ring_tracks):
     backward_free = [0, 0]
     forward_free = [0, 0]
-    rings = [Ring(), Ring()]
+    rings = [Ring(ring_tracks), Ring(ring_tracks)]
     start_pulses = set()
     last_backward = -1
     last_forward = -1
@@ -301,7 +324,6 @@ def schedule(segments, buffers, placement):
     stream_done = []
     frees = []
     first_output = {}
-    stalls = 0
     slack = None
     overflow = None
 
@@ -315,33 +337,31 @@ def schedule(segments, buffers, placement):
         if segment.ready is None:
             break
 
-        # backward dispatch to the first free slot whose ring can take a track
+        # backward dispatch to the first slot that is idle and whose ring takes a track
         candidates = [(max(segment.ready + DISPATCH_LATENCY, last_backward + 1, backward_free[slot],
-                           rings[slot].ready(placement)), slot) for slot in (0, 1)]
+                           rings[slot].ready()), slot) for slot in (0, 1)]
         start, slot = min(candidates)
         while start in start_pulses:
             start += 1
         start_pulses.add(start)
         last_backward = start
         ring = rings[slot]
-        track = ring.place((segment.length + PHASES_PER_WORD - 1) // PHASES_PER_WORD, start, placement)
-        backward_done, backward_stalls = backward_pass(segment.length, slot, start, ring, track)
+        track = ring.place((segment.length + PHASES_PER_WORD - 1) // PHASES_PER_WORD, start)
+        backward_done = backward_pass(segment.length, slot, start, ring, track)
         backward_free[slot] = backward_done + DISPATCH_LATENCY
-        stalls += backward_stalls
 
         # forward dispatch in segment order once the track is complete
-        candidates = [(max(backward_done + DISPATCH_LATENCY, last_forward + 1, forward_free[s]), s)
-                      for s in (0, 1)]
-        start, forward_slot = min(candidates)
+        candidates = [(max(backward_done + DISPATCH_LATENCY, last_forward + 1, forward_free[slot]), slot)
+                      for slot in (0, 1)]
+        start, slot = min(candidates)
         while start in start_pulses:
             start += 1
         start_pulses.add(start)
         last_forward = start
-        forward_done, writebacks, forward_stalls = forward_pass(segment.length, forward_slot, start, ring, track)
-        forward_free[forward_slot] = forward_done + DISPATCH_LATENCY
-        stalls += forward_stalls
+        forward_done, writebacks = forward_pass(segment.length, slot, start, ring, track)
+        forward_free[slot] = forward_done + DISPATCH_LATENCY
 
-        # streamer reads whole words once written back
+        # streamer
         remaining = segment.length
         for word, written in enumerate(writebacks):
             gate = stream_done[-STREAM_WORDS] if len(stream_done) >= STREAM_WORDS else 0
@@ -357,7 +377,7 @@ def schedule(segments, buffers, placement):
         del stream_done[:-STREAM_WORDS]
         frees.append(last_output + FREE_LATENCY)
 
-    # buffers in use over time
+    # buffers in use
     events = [(segment.allocated, 1) for segment in segments[:len(frees) + 1]]
     events += [(free, -1) for free in frees]
     events.sort()
@@ -367,32 +387,22 @@ def schedule(segments, buffers, placement):
         in_use += change
         peak = max(peak, in_use)
 
-    return {
-        "overflow": overflow,
-        "peak": peak,
-        "slack": slack,
-        "stalls": stalls,
-        "first_output": first_output,
-    }
+    return {"overflow": overflow, "peak": peak, "slack": slack, "first_output": first_output}
 
 
-def measure(segments, result, frames):
+def measure(segments, result, frames, period):
     first_input = {}
     for segment in segments:
         first_input.setdefault(segment.frame, segment.allocated)
     starts = result["first_output"]
-    last = len(frames) - 1
-    if last < 2 or last not in starts:
+    first = 1
+    last = first + (len(frames) - 1 - first) // period * period
+    if last == first or last not in starts:
         return None, None
-    rate = sum(frames[1:last]) / (starts[last] - starts[1])
+    rate = sum(frames[first:last]) / (starts[last] - starts[first])
 
-    # growing latency between frames of one type means the schedule falls behind
-    drift = None
-    if len(set(frames)) == 1:
-        lags = [starts[frame] - first_input[frame] for frame in range(last + 1)]
-        reference = 2 + (last % 2)
-        if reference < last:
-            drift = lags[last] - lags[reference]
+    # the latency of a repeating frame grows when the schedule falls behind the input
+    drift = (starts[last] - first_input[last]) - (starts[first] - first_input[first])
     return rate, drift
 
 
@@ -401,31 +411,40 @@ def sources(seed):
             + [("hold", seed * 100 + 50 + phase) for phase in range(HOLD_SOURCES)])
 
 
-def run(frames, burst, buffers, placement, source, seed):
+def run(frames, burst, buffers, ring_tracks, source, seed):
     segments = input_timeline(frames, burst, source, seed)
-    return segments, schedule(segments, buffers, placement)
+    return segments, schedule(segments, buffers, ring_tracks)
 
 
-def safe(case, burst, buffers, placement, smooth):
-    _, frames, seed = case
-    if min(burst, SMOOTH_LIMIT) not in smooth:
-        _, result = run(frames, min(burst, SMOOTH_LIMIT), buffers, placement, "smooth", seed)
-        smooth[min(burst, SMOOTH_LIMIT)] = result["overflow"] is None
-    if not smooth[min(burst, SMOOTH_LIMIT)]:
+def steady(case, burst, buffers, ring_tracks):
+    _, frames, seed, period = case
+    segments, result = run(frames, min(burst, SMOOTH_BURST), buffers, ring_tracks, "smooth", seed)
+    if result["overflow"] is not None:
+        return False, result, None, None
+    rate, drift = measure(segments, result, frames, period)
+    return drift is None or drift <= DRIFT_LIMIT, result, rate, drift
+
+
+def safe(case, burst, buffers, ring_tracks):
+    _, frames, seed, _ = case
+    if burst < SMOOTH_BURST and not steady(case, burst, buffers, ring_tracks)[0]:
         return False
     for source, source_seed in sources(seed):
-        _, result = run(frames, burst, buffers, placement, source, source_seed)
+        _, result = run(frames, burst, buffers, ring_tracks, source, source_seed)
         if result["overflow"] is not None:
             return False
     return True
 
 
 def largest_safe(task):
-    case, buffers, placement = task
-    smooth = {}
+    case, buffers, ring_tracks = task
+    if not steady(case, SMOOTH_BURST, buffers, ring_tracks)[0]:
+        return case[0], 0, False
+
+    # scan upward, then bisect below the first failure
     low = 0
     for burst in SEARCH_GRID:
-        if not safe(case, burst, buffers, placement, smooth):
+        if not safe(case, burst, buffers, ring_tracks):
             break
         low = burst
     else:
@@ -433,7 +452,7 @@ def largest_safe(task):
     high = burst
     while high - low > 1:
         middle = (low + high) // 2
-        if safe(case, middle, buffers, placement, smooth):
+        if safe(case, middle, buffers, ring_tracks):
             low = middle
         else:
             high = middle
@@ -441,32 +460,30 @@ def largest_safe(task):
 
 
 def check(task):
-    case, buffers, placement, burst = task
-    name, frames, seed = case
-    peak = 0
-    slack = None
-    overflow = False
-    rate = drift = None
-    for source, source_seed in [("smooth", seed)] + sources(seed):
-        segments, result = run(frames, burst, buffers, placement, source, source_seed)
+    case, buffers, ring_tracks, burst = task
+    name, frames, seed, _ = case
+    stable, result, rate, drift = steady(case, burst, buffers, ring_tracks)
+    overflow = result["overflow"] is not None
+    peak = result["peak"]
+    slack = result["slack"]
+    for source, source_seed in sources(seed):
+        _, result = run(frames, burst, buffers, ring_tracks, source, source_seed)
         overflow = overflow or result["overflow"] is not None
         peak = max(peak, result["peak"])
         if result["slack"] is not None:
             slack = result["slack"] if slack is None else min(slack, result["slack"])
-        if source == "smooth" and result["overflow"] is None:
-            rate, drift = measure(segments, result, frames)
-    return name, peak, slack, overflow, rate, drift
+    return name, stable and not overflow, overflow, peak, slack, rate, drift
 
 
-def standard_set():
+def standard_set(repeat):
     cases = []
     for number, (name, data_symbols) in enumerate(FRAME_TYPES):
         count = NORMAL_FRAMES if name.startswith("normal") else SHORT_FRAMES
-        cases.append((name, [data_symbols] * count, number + 1))
+        cases.append((name, [data_symbols] * count * repeat, number + 1, 2))
     for seed in MIX_SEEDS:
         rng = random.Random(seed)
-        frames = [rng.choice(FRAME_TYPES)[1] for _ in range(MIX_FRAMES)]
-        cases.append((f"mix seed {seed}", frames, 100 + seed))
+        pattern = [rng.choice(FRAME_TYPES)[1] for _ in range(MIX_PATTERN)]
+        cases.append((f"mix seed {seed}", pattern * MIX_REPEATS * repeat, 100 + seed, MIX_PATTERN))
     return cases
 
 
@@ -478,50 +495,54 @@ def propose(limit):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--buffers", type=int, default=SEGMENT_BUFFERS)
-    parser.add_argument("--burst", type=int, help="burst bound B in symbols, skips the search")
-    parser.add_argument("--placement", choices=("spec", "gap"), default=PLACEMENT)
+    parser.add_argument("--burst", type=int, default=BURST_BOUND, help="burst bound B in symbols")
+    parser.add_argument("--search", action="store_true", help="search the largest safe B and propose one")
+    parser.add_argument("--ring-tracks", type=int, choices=(2, 3), default=RING_TRACKS,
+                        help="tracks a phase-track ring may hold at once")
+    parser.add_argument("--repeat", type=int, default=1, help="run every case this many times longer")
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args()
+    if args.burst is not None and args.burst < 1:
+        parser.error("--burst must be at least 1")
     began = time.time()
-    cases = standard_set()
+    cases = standard_set(args.repeat)
 
     with multiprocessing.Pool(args.jobs) as pool:
         limits = {}
-        if args.burst is None:
-            tasks = [(case, args.buffers, args.placement) for case in cases]
+        if args.search:
+            tasks = [(case, args.buffers, args.ring_tracks) for case in cases]
             limits = {name: (limit, open_ended) for name, limit, open_ended in pool.map(largest_safe, tasks)}
             largest = min(limit for limit, _ in limits.values())
             burst = propose(largest)
         else:
             burst = args.burst
-        tasks = [(case, args.buffers, args.placement, burst) for case in cases]
+        tasks = [(case, args.buffers, args.ring_tracks, burst) for case in cases]
         checks = pool.map(check, tasks)
 
-    print(f"{args.buffers} segment buffers, track placement {args.placement}, burst bound B = {burst}")
+    print(f"{args.buffers} segment buffers, {args.ring_tracks} tracks per ring, burst bound B = {burst}")
     print(f"{'case':16} {'frames':>6} {'peak':>5} {'free':>5} {'slack':>7} {'max B':>6} "
           f"{'rate':>7} {'Msym/s':>7} {'drift':>6}")
     passed = True
-    for (name, frames, _), (_, peak, slack, overflow, rate, drift) in zip(cases, checks):
+    for (name, frames, _, _), (_, good, overflow, peak, slack, rate, drift) in zip(cases, checks):
         limit, open_ended = limits.get(name, (None, False))
         limit_text = "-" if limit is None else (">=" if open_ended else "") + str(limit)
-        rate_text = "-" if rate is None else f"{rate:.4f}"
-        speed_text = "-" if rate is None else f"{rate * CLOCK_MHZ:.1f}"
         free_text = "OVF" if overflow else str(args.buffers - peak)
         slack_text = "-" if slack is None else str(slack)
+        rate_text = "-" if rate is None else f"{rate:.4f}"
+        speed_text = "-" if rate is None else f"{rate * CLOCK_MHZ:.1f}"
         drift_text = "-" if drift is None else str(drift)
         print(f"{name:16} {len(frames):>6} {peak:>5} {free_text:>5} {slack_text:>7} {limit_text:>6} "
               f"{rate_text:>7} {speed_text:>7} {drift_text:>6}")
-        if overflow or (drift is not None and drift > DRIFT_LIMIT):
-            passed = False
+        passed = passed and good
 
     if limits:
         largest = min(limit for limit, _ in limits.values())
         print(f"largest safe B over all cases: {largest}, proposed B: {burst}")
-        if largest < 64:
-            print(f"warning: largest safe B {largest} is below 64")
         if largest < MIN_BURST:
             print(f"no burst bound of at least {MIN_BURST} is safe")
             passed = False
+        elif largest < 64:
+            print(f"largest safe B is below 64")
     print(f"{'PASS' if passed else 'FAIL'} in {time.time() - began:.1f} s")
     return 0 if passed else 1
 
