@@ -1,0 +1,55 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+TOP := carrier_recovery
+CONFIG := signoff/$(TOP).toml
+STAMPS := build/stamps
+SIGNOFF_CORES ?= 8
+
+MODEL_SOURCES := $(sort $(wildcard model/*.py))
+RTL_SOURCES := $(sort $(wildcard rtl/*.v))
+CASES := qpsk psk8 apsk16 apsk32 mixed workload config flush overflow errors reset
+
+.PHONY: all ci vectors check-vectors model-check bench function early signoff clean FORCE
+
+all: place
+
+# model and vectors
+$(STAMPS)/model.hash: FORCE
+	@scripts/stamp.sh $@ $(MODEL_SOURCES)
+
+build/vectors/done: $(STAMPS)/model.hash
+	rm -rf build/vectors
+	mkdir -p build/vectors
+	python3 -m model.make_cases --out build/vectors
+	touch $@
+
+vectors: build/vectors/done
+	cp build/vectors/*.in build/vectors/*.exp tests/cases/
+
+check-vectors: build/vectors/done
+	for name in $(CASES); do cmp build/vectors/$$name.in tests/cases/$$name.in && cmp build/vectors/$$name.exp tests/cases/$$name.exp || exit 1; done
+
+model-check:
+	python3 -m model.cr_arith
+	python3 -m model.check_model
+	python3 -m model.schedule
+
+# sign-off runs, each in its own folder
+bench:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_bench
+
+function:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff_function
+
+include flow/flow.mk
+
+early: $(PLACED_ODB)
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff_early
+
+ci: model-check check-vectors function place check-floorplan early
+
+clean:
+	rm -rf build/*
+
+FORCE:
