@@ -113,7 +113,6 @@ module cr_forward #(
       assign freqs[20*s +: 20] = freq_q;
       assign lengths[11*s +: 11] = length_q;
 
-
       assign last_word[8*s +: 8] = job_words6;
 
       reg [1:0]   state;
@@ -161,6 +160,7 @@ module cr_forward #(
       wire [20:0] back_entry = {rotated_tag[1], rotated_q, rotated_i};
       wire back_done = (back_lane == 3'd5) || (back_left == 11'd1);
       wire complete = my_back && back_done;
+      wire [16:0] weight_sum = {1'b0, weight} + {1'b0, dw_q};
 
       // a last word of one entry can complete before the word ahead of it has
       // been written back, so it waits in the gather register
@@ -210,7 +210,7 @@ module cr_forward #(
                 wait_count <= 2'd2;
                 buf_q <= job_buf;
                 has_track_q <= job_has_track;
-                ring_q <= job_ring;
+                ring_q <= job_ring & job_has_track;
                 track_next <= job_ring ? ring1_addr : ring0_addr;
                 track_down <= job_ring ? ring1_down : ring0_down;
                 written <= 8'd0;
@@ -261,7 +261,7 @@ module cr_forward #(
               // issue side of the track and the combiner weight
               if (my_issue) begin
                 issue_left <= issue_left - 11'd1;
-                weight <= (({1'b0, weight} + {1'b0, dw_q}) > 17'd65535) ? 16'hffff : weight + dw_q;
+                weight <= weight_sum[16] ? 16'hffff : weight_sum[15:0];
                 if (track_done) begin
                   issue_lane <= 4'd0;
                   issue_select <= ~issue_select;
@@ -338,12 +338,15 @@ module cr_forward #(
       assign issue_tracks[12*s +: 12] = issue_word[12*issue_lane +: 12];
       assign issue_weights[16*s +: 16] = weight;
 
-      // write-back word, lane 0 clears the rest so a short last word has zero lanes
-      reg [125:0] gather_next;
+      // write-back word
+      // lane 0 clears the other lanes, so a short last word keeps zero lanes
+      wire [125:0] gather_next;
+      genvar l;
 
-      always @(*) begin
-        gather_next = (back_lane == 3'd0) ? 126'd0 : gather;
-        gather_next[21*back_lane +: 21] = back_entry;
+      for (l = 0; l < 6; l = l + 1) begin : lane
+        wire keep = (back_lane != 3'd0) && (back_lane != l);
+
+        assign gather_next[21*l +: 21] = (back_lane == l) ? back_entry : (keep ? gather[21*l +: 21] : 21'd0);
       end
 
       always @(posedge clk) begin
