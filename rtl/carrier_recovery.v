@@ -508,7 +508,7 @@ module carrier_recovery #(
     .m_axis_tuser(m_axis_tuser)
   );
 
-  // segment buffer requests by port phase: 0 framer, 1 backward, 2 forward, 3 streamer
+  // segment buffer requests by port phase
   wire [5:0]   seg_valid;
   wire [5:0]   seg_we;
   wire [7:0]   seg_addr [0:5];
@@ -517,7 +517,7 @@ module carrier_recovery #(
   wire [5:0]   seg_pick_a;
   wire [5:0]   seg_pick_b;
 
-  // write data shared by all segment buffers: framer in phase 0, forward slot 0 in phase 2
+  // shared segment write data
   wire [127:0] write_bus = (port_phase == 2'd0) ? fr_req_wdata : fwd0_req_wdata;
 
   genvar k;
@@ -573,7 +573,7 @@ module carrier_recovery #(
       assign seg_pick_b[k] = (port_phase == 2'd1) ? bwd1_hit :
                              (port_phase == 2'd2) ? fwd1_hit & ~fwd1_req_we : 1'b0;
 
-      // central request register, one full cycle to the wrapper
+      // central request registers
       always @(posedge clk)
         if (!rst_side) begin
           req_valid <= 1'b0;
@@ -669,7 +669,7 @@ module carrier_recovery #(
     .rdata(seg_rdata[5])
   );
 
-  // track buffer requests: 0 backward write, 1 forward slot 0 read, 2 forward slot 1 read
+  // track buffer requests by port phase
   wire [1:0]   trk_valid;
   wire [1:0]   trk_we;
   wire [7:0]   trk_addr [0:1];
@@ -771,7 +771,7 @@ module carrier_recovery #(
     .rdata(trk_rdata[1])
   );
 
-  // return selection, four edges behind the request so that it lines up with the wrapper read data
+  // return selection, four edges behind the request
   reg  [5:0] pick_a [0:3];
   reg  [5:0] pick_b [0:3];
   reg  [1:0] pick_t [0:3];
@@ -810,7 +810,8 @@ module carrier_recovery #(
     select_t = ({128{pick_t[3][0]}} & trk_rdata[0]) | ({128{pick_t[3][1]}} & trk_rdata[1]);
   end
 
-  // central return registers; lane a serves bwd0, fwd0 and the streamer, lane b bwd1 and fwd1
+  // return lane a serves bwd0, fwd0 and the streamer, lane b serves bwd1 and fwd1, and each requester
+  // samples its lane only in its own return cycle
   wire return_a_clk;
   wire return_b_clk;
   wire return_t_clk;

@@ -32,8 +32,9 @@ module cr_backward #(
   output [255:0] track_data,
   output [1:0]   ring_start,
   output [15:0]  ring_words,
+  output [15:0]  ring_check,
   input  [15:0]  ring_addr,
-  input  [17:0]  ring_limit
+  input  [1:0]   ring_ok
 );
 
   wire [259:0] params;
@@ -108,7 +109,6 @@ module cr_backward #(
       assign freqs[20*s +: 20] = freq_q;
       assign lengths[11*s +: 11] = length_q;
 
-
       assign last_word[8*s +: 8] = job_words6;
       assign last_lane[3*s +: 3] = job_lane6;
 
@@ -135,8 +135,11 @@ module cr_backward #(
       assign ring_start[s] = begin_pass;
       assign ring_words[8*s +: 8] = job_words10 + 8'd1;
 
-      // a symbol may enter only if its track word can be written when it leaves the loop
-      assign allow[s] = {1'b0, inject_word} < ring_limit[9*s +: 9];
+      // a symbol may enter only if its track word can be written when it leaves
+      // the loop. the ring checks the word one cycle ahead, which is in time
+      // because a slot injects at most every third cycle
+      assign ring_check[8*s +: 8] = inject_word;
+      assign allow[s] = ring_ok[s];
 
       always @(posedge clk) begin
         if (!rst_n) begin

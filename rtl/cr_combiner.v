@@ -27,8 +27,9 @@ module cr_combiner #(
     tag_a <= in_tag;
   end
 
-  // weighted correction, rounding constant folded into the product; the
-  // final carry propagation is merged with the addition to theta
+  // weighted correction
+  // the rounding constant is folded into the product, and the final carry
+  // propagation is merged with the addition to theta
   wire [35:0] product_sum_a;
   wire [35:0] product_carry_a;
 

@@ -16,8 +16,8 @@ module cr_cordic_rotate #(
 
   localparam ITERATIONS = 12;
 
-  // z shrinks by each step's arctangent, so each stage keeps only the bits its
-  // largest value needs (found over every residual angle)
+  // z shrinks by each step's arctangent, so each stage keeps only the bits that
+  // its largest value needs over every residual angle
   function integer z_width;
     input integer stage;
     begin

@@ -16,7 +16,7 @@ module cr_cordic_vector #(
   localparam ITERATIONS = 14;
 
   // y shrinks as the vector turns onto the x axis, so each stage keeps only the
-  // bits its largest value needs (found over every 10-bit input pair)
+  // bits that its largest value needs over every 10-bit input pair
   function integer y_width;
     input integer stage;
     begin
@@ -40,7 +40,8 @@ module cr_cordic_vector #(
     end
   endfunction
 
-  // angle sums of the micro-rotation directions, offset by the half-turn constant
+  // each group of direction bits looks up its share of half the angle. the
+  // constant part of the angle sits in the first group
   function [14:0] angle_low;
     input [3:0] bits;
     begin

@@ -76,9 +76,8 @@ module cr_engines #(
 
   wire [129:0] job_params = {job_offset2, job_offset1, job_offset0, job_gain2, job_gain1, job_gain0, job_inv2, job_inv1, job_inv0, job_thresh12, job_thresh01, job_modulation};
 
-  // word and lane of the last symbol, shared by the four slots; a slot takes
-  // the result exactly three cycles after its start pulse, so starts may come
-  // in consecutive cycles
+  // one length split serves the four slots. A slot takes its result exactly
+  // three cycles after its start pulse, so starts may come in consecutive cycles
   wire [7:0] job_words6;
   wire [2:0] job_lane6;
   wire [7:0] job_words10;
@@ -104,7 +103,8 @@ module cr_engines #(
   wire [1:0]   ring_write_start;
   wire [15:0]  ring_write_words;
   wire [15:0]  ring_write_addr;
-  wire [17:0]  ring_write_limit;
+  wire [15:0]  ring_write_check;
+  wire [1:0]   ring_write_ok;
   wire [1:0]   ring_write_free;
 
   cr_backward #(
@@ -135,8 +135,9 @@ module cr_engines #(
     .track_data  (trk_wr_data),
     .ring_start  (ring_write_start),
     .ring_words  (ring_write_words),
+    .ring_check  (ring_write_check),
     .ring_addr   (ring_write_addr),
-    .ring_limit  (ring_write_limit)
+    .ring_ok     (ring_write_ok)
   );
 
   assign bwd_ready = bwd_idle & ring_write_free & ~bwd_start;
@@ -169,8 +170,9 @@ module cr_engines #(
     .write_start   (ring_write_start[0]),
     .write_words   (ring_write_words[7:0]),
     .write_advance (trk_wr_valid[0]),
+    .check_word    (ring_write_check[7:0]),
     .write_addr    (ring_write_addr[7:0]),
-    .write_limit   (ring_write_limit[8:0]),
+    .write_ok      (ring_write_ok[0]),
     .write_free    (ring_write_free[0]),
     .read_start    (ring0_read_start),
     .read_advance  (ring0_read_advance),
@@ -184,8 +186,9 @@ module cr_engines #(
     .write_start   (ring_write_start[1]),
     .write_words   (ring_write_words[15:8]),
     .write_advance (trk_wr_valid[1]),
+    .check_word    (ring_write_check[15:8]),
     .write_addr    (ring_write_addr[15:8]),
-    .write_limit   (ring_write_limit[17:9]),
+    .write_ok      (ring_write_ok[1]),
     .write_free    (ring_write_free[1]),
     .read_start    (ring1_read_start),
     .read_advance  (ring1_read_advance),

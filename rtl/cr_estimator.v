@@ -32,12 +32,12 @@ module cr_estimator (
 
   localparam IDLE = 4'd0;
   localparam ANGLE = 4'd1;
-  localparam DELTA = 4'd2;
-  localparam SUM = 4'd3;
-  localparam NUMERATOR = 4'd4;
-  localparam DIVIDE = 4'd5;
-  localparam MEASURE = 4'd6;
-  localparam SCALE = 4'd7;
+  localparam SUM = 4'd2;
+  localparam NUMERATOR = 4'd3;
+  localparam DIVIDE = 4'd4;
+  localparam MEASURE = 4'd5;
+  localparam SCALE = 4'd6;
+  localparam COMBINE = 4'd7;
   localparam ROUND = 4'd8;
   localparam UPDATE = 4'd9;
 
@@ -60,7 +60,7 @@ module cr_estimator (
   reg               fo_first;
   reg        [2:0]  fo_buf;
 
-  // symbol rotation onto the (1+j) direction, as a swap and a negation folded into the adder carry
+  // rotation onto the (1+j) direction
   reg               sof_bit;
   reg               use_symbol;
   reg               swap;
@@ -135,7 +135,7 @@ module cr_estimator (
     d_close = end_header ? 11'd14 : 11'd19;
   end
 
-  // a negative numerator n divides as -floor((2D - 1 - n) / 2D), and 2D - 1 - n = ~n + 2D
+  // a negative numerator n is divided as 2D - 1 - n, which is ~n + 2D, and the quotient negated
   assign div_den = {distance[10:0], 1'b0};
   assign div_num = numerator[21] ? (~numerator[20:0] + {9'd0, div_den}) : numerator[20:0];
 
@@ -153,12 +153,14 @@ module cr_estimator (
     .quotient(div_quotient)
   );
 
-  // frequency smoothing, the gain product in two nibble halves
+  // frequency smoothing
   reg  signed [25:0] scaled_low;
   reg  signed [25:0] scaled_high;
+  reg  signed [29:0] scaled;
   reg  signed [29:0] scaled_sum;
   wire signed [21:0] freq_sum = scaled_sum[29:8];
-  wire signed [19:0] freq_new = (freq_sum > 22'sd524287) ? 20'sd524287 : (freq_sum < -22'sd524288) ? -20'sd524288 : freq_sum[19:0];
+  wire signed [19:0] freq_new = (freq_sum > 22'sd524287) ? 20'sd524287 :
+                                (freq_sum < -22'sd524288) ? -20'sd524288 : freq_sum[19:0];
 
   always @(posedge clk)
     if (!rst_n)
@@ -206,18 +208,15 @@ module cr_estimator (
         ANGLE:
           if (angle_done) begin
             phi_close <= angle_phase;
+            delta <= angle_phase - phi_last;
             if (job_closes) begin
-              state <= DELTA;
+              state <= SUM;
             end else begin
               state <= IDLE;
               phi_last <= angle_phase;
               last_header <= job_header;
             end
           end
-        DELTA: begin
-          delta <= phi_close - phi_last;
-          state <= SUM;
-        end
         SUM: begin
           numerator <= {delta[19], delta, 1'b0} + {10'd0, distance};
           state <= NUMERATOR;
@@ -236,10 +235,14 @@ module cr_estimator (
         SCALE: begin
           scaled_low <= freq_diff * $signed({1'b0, job_fgain[3:0]});
           scaled_high <= freq_diff * $signed({1'b0, job_fgain[7:4]});
+          state <= COMBINE;
+        end
+        COMBINE: begin
+          scaled <= {{4{scaled_low[25]}}, scaled_low} + {scaled_high, 4'd0};
           state <= ROUND;
         end
         ROUND: begin
-          scaled_sum <= {freq_prev[19], freq_prev[19], freq_prev, 8'd0} + {{4{scaled_low[25]}}, scaled_low} + {scaled_high, 4'd0} + 30'sd128;
+          scaled_sum <= {freq_prev[19], freq_prev[19], freq_prev, 8'd0} + scaled + 30'sd128;
           state <= UPDATE;
         end
         UPDATE: begin

@@ -7,8 +7,8 @@ module cr_length_split (
   output reg [3:0]  lane10
 );
 
-  // index of the last symbol, split into word and lane for six and for ten
-  // entries per word; results settle three cycles after length
+  // the index of the last symbol is split into word and lane for six and for
+  // ten entries per word. results settle three cycles after length
   reg [10:0] last_a;
 
   always @(posedge clk) begin

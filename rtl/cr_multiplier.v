@@ -10,7 +10,7 @@ module cr_multiplier #(
   output [P_WIDTH-1:0] carry
 );
 
-  // a is signed and b unsigned; the product plus ADDEND is left in carry-save
+  // a is signed and b unsigned. the product plus ADDEND is left in carry-save
   // form, modulo 2^P_WIDTH, so the caller places the final addition
   localparam ROWS = B_WIDTH + 1;
 

@@ -59,8 +59,9 @@ module cr_phase_loop #(
     k_b <= in_k;
   end
 
-  // correction, rounding constant folded into the product; the final carry
-  // propagation is left to the phase update so the multiplier has the cycle
+  // correction
+  // the rounding constant is folded into the product, and the final carry
+  // propagation is left to the phase update, so the multiplier has the cycle
   wire [33:0] product_sum_b;
   wire [33:0] product_carry_b;
 
@@ -78,7 +79,7 @@ module cr_phase_loop #(
 
   wire [14:0] product_low_b = {1'b0, product_sum_b[13:0]} + {1'b0, product_carry_b[13:0]};
 
-  // theta of the slot is final by now, so theta + f is formed beside the product
+  // the slot's theta is final by now, so theta + f is formed beside the product
   wire [19:0] theta_b = slot_b ? theta1 : theta0;
   wire [19:0] freq_b = slot_b ? freq1 : freq0;
   wire [19:0] step_b = (BACKWARD != 0) ? ~freq_b : freq_b;

@@ -125,6 +125,9 @@ module cr_read_path #(
       end
 
       // injection into the vectoring pipeline
+      // a symbol enters only when its step is certain to be taken. it reaches
+      // the loop a fixed number of cycles later in its slot's own cycle, and
+      // nothing downstream can hold it
       wire [125:0] current = inject_select ? word1 : word0;
       wire         fire = (inject_phase == s) && active && (inject_left != 11'd0) && full[inject_select] && allow[s];
       wire         word_done = (BACKWARD != 0) ? (lane == 3'd0) : ((lane == 3'd5) || (inject_left == 11'd1));

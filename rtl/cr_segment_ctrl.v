@@ -105,7 +105,7 @@ module cr_segment_ctrl (
     close_shift <= result_close_header ? result_freq * 20'd14 : result_freq * 20'd19;
   end
 
-  // combiner step rhu_div(2^16, L + 1) = floor((2^17 + L + 1) / (2L + 2)), one segment at a time
+  // combiner step, one segment at a time
   wire [5:0]  dw_want;
   reg  [2:0]  dw_pick;
   reg         dw_any;
@@ -224,7 +224,8 @@ module cr_segment_ctrl (
       end
     end
 
-  // the streamer trusts a slot's word count only once the slot has restarted it for the new job
+  // the streamer uses a slot's word count only four cycles after the start, once the slot has cleared
+  // the count of its previous job
   reg [3:0] counted_valid;
   reg [2:0] counted_buf [0:3];
 
@@ -338,7 +339,7 @@ module cr_segment_ctrl (
             fwd_counted <= 1'b1;
         end
 
-      // segment shape, reference phases and combiner step, each bank behind its own gate
+      // segment shape, phases and step
       wire close_clk;
       wire theta_clk;
       wire dw_clk;

@@ -11,21 +11,21 @@ module cr_seq_cordic (
   localparam ITERATIONS = 18;
 
   reg                busy;
+  reg                shifted;
   reg        [4:0]   index;
   reg signed [21:0]  x;
   reg signed [21:0]  y;
   reg        [19:0]  z;
+  reg        [21:0]  x_part;
+  reg        [21:0]  y_part;
+  reg                x_round;
+  reg                y_round;
   reg        [19:0]  angle;
-  wire signed [15:0] in_i;
-  wire signed [15:0] in_q;
-  wire signed [22:0] x_wide;
-  wire signed [22:0] y_wide;
-  wire signed [21:0] x_step;
-  wire signed [21:0] y_step;
-  wire               y_negative;
-
-  assign in_i = sum_i;
-  assign in_q = sum_q;
+  wire signed [15:0] in_i = sum_i;
+  wire signed [15:0] in_q = sum_q;
+  wire signed [22:0] x_wide = $signed({x, 1'b0}) >>> index;
+  wire signed [22:0] y_wide = $signed({y, 1'b0}) >>> index;
+  wire               y_negative = y[21];
 
   // arctangent table, 2^-20 turn
   always @(*)
@@ -51,31 +51,50 @@ module cr_seq_cordic (
       default: angle = 20'd0;
     endcase
 
-  // shifted operands, the bit below the cut is the rounding carry
-  assign x_wide = $signed({x, 1'b0}) >>> index;
-  assign y_wide = $signed({y, 1'b0}) >>> index;
-  assign x_step = x_wide[22:1] + {21'd0, x_wide[0]};
-  assign y_step = y_wide[22:1] + {21'd0, y_wide[0]};
-  assign y_negative = y[21];
-
+  // each micro-rotation takes two cycles, the shift and then the add, to keep the barrel shifter and
+  // the 22-bit adder out of one path
   always @(posedge clk)
     if (!rst_n) begin
       busy <= 1'b0;
+      shifted <= 1'b0;
       done <= 1'b0;
       index <= 5'd0;
     end else begin
       done <= 1'b0;
       if (start) begin
         busy <= 1'b1;
+        shifted <= 1'b0;
         index <= 5'd0;
       end else if (busy) begin
-        index <= index + 5'd1;
-        if (index == ITERATIONS - 1) begin
-          busy <= 1'b0;
-          done <= 1'b1;
+        shifted <= ~shifted;
+        if (shifted) begin
+          index <= index + 5'd1;
+          if (index == ITERATIONS - 1) begin
+            busy <= 1'b0;
+            done <= 1'b1;
+          end
         end
       end
     end
+
+  // shifted operands and rounding bits
+  always @(posedge clk)
+    if (busy && !shifted) begin
+      x_part <= x_wide[22:1];
+      y_part <= y_wide[22:1];
+      x_round <= x_wide[0];
+      y_round <= y_wide[0];
+    end
+
+  // the rounding bit enters as the carry of one adder, since ({a, 1} + {b, c}) >> 1 is a + b + c
+  wire [22:0] x_plus_wide = {x, 1'b1} + {y_part, y_round};
+  wire [22:0] x_minus_wide = {x, 1'b1} + {~y_part, ~y_round};
+  wire [22:0] y_plus_wide = {y, 1'b1} + {x_part, x_round};
+  wire [22:0] y_minus_wide = {y, 1'b1} + {~x_part, ~x_round};
+  wire [21:0] x_plus = x_plus_wide[22:1];
+  wire [21:0] x_minus = x_minus_wide[22:1];
+  wire [21:0] y_plus = y_plus_wide[22:1];
+  wire [21:0] y_minus = y_minus_wide[22:1];
 
   // left half plane folded by a half turn
   always @(posedge clk)
@@ -89,14 +108,14 @@ module cr_seq_cordic (
         y <= {{6{in_q[15]}}, in_q} <<< 2;
         z <= 20'd0;
       end
-    end else if (busy) begin
+    end else if (busy && shifted) begin
       if (y_negative) begin
-        x <= x - y_step;
-        y <= y + x_step;
+        x <= x_minus;
+        y <= y_plus;
         z <= z - angle;
       end else begin
-        x <= x + y_step;
-        y <= y - x_step;
+        x <= x_plus;
+        y <= y_minus;
         z <= z + angle;
       end
     end

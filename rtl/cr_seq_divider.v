@@ -20,8 +20,8 @@ module cr_seq_divider #(
   reg                  busy;
   reg [4:0]            count;
 
-  // the shifted divisor is wider than the numerator; any bit above it makes the trial negative,
-  // so the subtraction is only numerator wide
+  // a divisor bit above the numerator width makes the trial negative, so the subtraction is only
+  // numerator wide
   wire                 divisor_high = |divisor[SHIFT_BITS-1:NUM_BITS];
   wire [NUM_BITS:0]    trial;
   wire                 negative;

@@ -36,7 +36,8 @@ module cr_streamer #(
   output reg [10:0]  m_axis_tuser
 );
 
-  // write-back progress, delayed so a read never overtakes the write it depends on
+  // the write-back counts are delayed two cycles so that a read never reaches the macro ahead of the
+  // write it depends on
   reg [7:0] words_slot0 [0:1];
   reg [7:0] words_slot1 [0:1];
 
@@ -110,7 +111,7 @@ module cr_streamer #(
     end
   end
 
-  // segment attributes, looked up when a word arrives so the unpacking path stays short
+  // segment attributes at word arrival
   wire [2:0] arrive_seg = pend_seg[RD_LAT-1];
   wire [1:0] arrive_modulation = seg_modulation[2*arrive_seg +: 2];
   wire [2:0] arrive_tail = seg_tail[3*arrive_seg +: 3];
@@ -125,7 +126,7 @@ module cr_streamer #(
                                       pend_first[RD_LAT-1] & seg_first[arrive_seg], pend_last[RD_LAT-1],
                                       arrive_seg, arrive_last_lane, rd_data[125:0]};
 
-  // word queue, three deep; entry 0 is unpacked, the others move down when it is done
+  // word queue, unpacked from entry 0
   wire [WORD_BITS-1:0] word [0:2];
   reg  [2:0]           lane;
   wire                 head_valid = held != 2'd0;
@@ -278,12 +279,18 @@ module cr_streamer #(
       m_axis_tvalid <= reply_take | v3;
 
   always @(posedge clk)
-    if (reply_take) begin
+    if (!rst_n) begin
+      m_axis_tdata <= 20'd0;
+      m_axis_tuser <= 11'd0;
+    end else if (reply_take) begin
       m_axis_tdata <= reply_data;
       m_axis_tuser <= {reply_entry, 6'b010000};
-    end else begin
+    end else if (v3) begin
       m_axis_tdata <= {q3, i3};
       m_axis_tuser <= {tag3[7:3], tag3[2], 1'b0, ring, tag3[1], tag3[0]};
+    end else begin
+      m_axis_tdata <= 20'd0;
+      m_axis_tuser <= 11'd0;
     end
 
 endmodule

@@ -101,12 +101,29 @@ module cr_symbol_metrics #(
     endcase
   end
 
-  wire [25:0] normalised_c = magnitude_c * inverse_c + 26'd512;
+  wire [25:0] normalised_sum_c;
+  wire [25:0] normalised_carry_c;
+
+  cr_multiplier #(
+    .A_WIDTH (17),
+    .B_WIDTH (10),
+    .P_WIDTH (26),
+    .ADDEND  (512)
+  ) u_normalised (
+    .a     ({1'b0, inverse_c}),
+    .b     (magnitude_c),
+    .sum   (normalised_sum_c),
+    .carry (normalised_carry_c)
+  );
+
+  wire [10:0] normalised_low_c = {1'b0, normalised_sum_c[9:0]} + {1'b0, normalised_carry_c[9:0]};
 
   reg                 valid_d;
   reg                 slot_d;
   reg [15:0]          a16_d;
-  reg [25:0]          normalised_d;
+  reg [15:0]          normalised_sum_d;
+  reg [15:0]          normalised_carry_d;
+  reg                 normalised_round_d;
   reg [1:0]           ring_d;
   reg [1:0]           points_d;
   reg [TAG_WIDTH-1:0] tag_d;
@@ -114,14 +131,17 @@ module cr_symbol_metrics #(
   always @(posedge clk) begin
     slot_d <= slot_c;
     a16_d <= a16_c;
-    normalised_d <= normalised_c;
+    normalised_sum_d <= normalised_sum_c[25:10];
+    normalised_carry_d <= normalised_carry_c[25:10];
+    normalised_round_d <= normalised_low_c[10];
     ring_d <= ring_c;
     points_d <= points_c;
     tag_d <= tag_c;
   end
 
   // saturate q to 10 bits and pick the ring gain
-  wire [9:0]   q_d = (normalised_d[25:20] != 6'd0) ? 10'd1023 : normalised_d[19:10];
+  wire [16:0]  normalised_d = {normalised_sum_d, 1'b1} + {normalised_carry_d, normalised_round_d};
+  wire [9:0]   q_d = (normalised_d[16:11] != 6'd0) ? 10'd1023 : normalised_d[10:1];
   wire [129:0] params_d = slot_d ? params1 : params0;
   wire [7:0]   gain_d = ring_d[1] ? params_d[93:86] : ring_d[0] ? params_d[85:78] : params_d[77:70];
 
@@ -143,7 +163,22 @@ module cr_symbol_metrics #(
   end
 
   // ring gain, rounded by the constant folded into the product
-  wire [17:0] weighted_e = gain_e * q_e + 18'd32;
+  wire [17:0] weighted_sum_e;
+  wire [17:0] weighted_carry_e;
+
+  cr_multiplier #(
+    .A_WIDTH (11),
+    .B_WIDTH (8),
+    .P_WIDTH (18),
+    .ADDEND  (32)
+  ) u_weighted (
+    .a     ({1'b0, q_e}),
+    .b     (gain_e),
+    .sum   (weighted_sum_e),
+    .carry (weighted_carry_e)
+  );
+
+  wire [17:0] weighted_e = weighted_sum_e + weighted_carry_e;
 
   always @(posedge clk) begin
     out_slot <= slot_e;

@@ -62,9 +62,9 @@ module cr_table #(
   wire       write_bad = cfg_write & ~entry_ok & (cfg_addr != STATUS_ADDR);
   wire       read_bad_now = ~entry_ok & (cfg_addr != STATUS_ADDR);
 
-  // A write reads its entry through the shared select, merges the field and stores the whole entry one
-  // edge later, so the entries need no per-bit load multiplexer. The beat after a write sees it through
-  // the bypass below.
+  // a write reads its entry through the shared select, merges the field and stores the whole entry one
+  // edge later, so the entries need no load multiplexer per bit. The beat after a write sees it through
+  // the bypass.
   reg         commit_valid;
   reg  [4:0]  commit_entry;
   reg  [119:0] merged;
@@ -73,6 +73,7 @@ module cr_table #(
   wire [120*TABLE_ENTRIES-1:0] entries;
   wire [119:0] selected = (commit_valid && commit_entry == select) ? merged : stored;
   integer e;
+  integer h;
 
   always @(*) begin
     stored = 120'd0;
@@ -199,7 +200,7 @@ module cr_table #(
   always @(posedge merged_clk)
     merged <= (selected & ~write_mask) | (write_bits & write_mask);
 
-  // reply slot: the first edge 3 mod 4 at least eight edges after the pin, behind earlier replies
+  // reply slot scheduling
   reg  [4:0]  first_offset;
   reg  [4:0]  last_due;
   reg  [20:0] due_mask;
@@ -253,8 +254,8 @@ module cr_table #(
 
   always @(posedge clk) begin
     select <= frame_start ? frame_entry : cfg_entry;
-    for (e = 0; e < TABLE_ENTRIES; e = e + 1)
-      select_hot[e] <= {27'd0, frame_start ? frame_entry : cfg_entry} == e;
+    for (h = 0; h < TABLE_ENTRIES; h = h + 1)
+      select_hot[h] <= {27'd0, frame_start ? frame_entry : cfg_entry} == h;
     read_bad <= read_bad_now;
     read_addr <= cfg_addr;
     read_status <= status;
@@ -287,7 +288,8 @@ module cr_table #(
       endcase
   end
 
-  // reply queue, five deep because a reply can be queued while five slots are still ahead
+  // the queue is five deep because a reply is queued one edge after its read is accepted, when up to
+  // four earlier replies can still wait for their slots
   reg [19:0] queue_data [0:4];
   reg [4:0]  queue_entry [0:4];
   reg [2:0]  write_ptr;
@@ -348,7 +350,7 @@ module cr_table #(
   assign snap_offset2 = snap[111:100];
   assign snap_fgain = snap[119:112];
 
-  // inverse radii, min(rhu_div(2^18, R), 65535), R below 5 saturates
+  // inverse radii, with a radius below 5 saturating without a division
   reg        inv_go;
   reg        inv_wait;
   reg [1:0]  inv_pos;

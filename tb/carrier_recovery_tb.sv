@@ -583,6 +583,8 @@ module carrier_recovery_tb;
       if (armed != 0) begin
         if (m_axis_tvalid !== 1'b0 && m_axis_tvalid !== 1'b1)
           fail($sformatf("m_axis_tvalid is %b", m_axis_tvalid));
+        if (m_axis_tvalid === 1'b0 && (m_axis_tdata !== 20'd0 || m_axis_tuser !== 11'd0))
+          fail($sformatf("idle output not zero: %s", beat_text(m_axis_tdata, m_axis_tuser)));
         if (m_axis_tvalid === 1'b1) begin
           if (history[2] == 1'b0)
             fail($sformatf("beat %s while in reset", beat_text(m_axis_tdata, m_axis_tuser)));
