@@ -59,8 +59,9 @@ The specification was then fixed as the table records.
      - Reads arriving during a long output burst wait in a reply queue of no
        stated depth.
      - minor
-     - At most four replies wait in the queue. A read beyond the bound sets
-       DROPPED and gets no reply.
+     - Reply edges follow a fixed rule, which bounds the outstanding reads
+       (*Carrier recovery interface*, section Read replies). A read beyond
+       the bound sets DROPPED and gets no reply.
      - bench run config
    * - R7
      - A frame start in the cycles before the internal reset ends is lost,
@@ -100,3 +101,12 @@ The specification was then fixed as the table records.
      - The outline is sized once ``TABLE_ENTRIES`` is set, with scan
        flip-flop areas counted, and frozen at RTL freeze.
      - floorplan check script (utilization with scan flip-flop areas)
+   * - S1
+     - Two tracks per phase-track ring fall behind on a steady stream of
+       short 32APSK frames. Found after the review by the schedule model,
+       not by the reviewers.
+     - major
+     - Three tracks per ring (*Carrier recovery block*, section Phase-track
+       rings).
+     - schedule model (model/schedule.py) with RING_TRACKS = 3, and bench
+       run workload

@@ -175,9 +175,11 @@ Input contract
 The input stream must keep to these rules:
 
 * **Burst bound.** In any window of ``n`` consecutive cycles at most
-  ``n/2 + B`` data symbols are presented, with B = 448 data symbols. Pilot,
-  header and configuration beats may come in every cycle. Above the bound the
-  block may overflow (flag OVERFLOW, recovery at a later frame start).
+  ``n/2 + B`` data symbols are presented, with B = 448 data symbols
+  (derived in *Carrier recovery block*, section Buffer count and burst
+  bound). Pilot, header and configuration beats may come in every cycle.
+  Above the bound the block may overflow (flag OVERFLOW, recovery at a later
+  frame start).
 * **Reference spacing.** Two successive references must end at least 64
   input beats apart. Every DVB-S2 frame with pilots has at least 360 data
   symbols between references. The outcome of a stream that breaks this rule
@@ -227,6 +229,10 @@ The output carries at most one beat per cycle. Symbols leave in input order,
 and replies in the order of their requests. The relative order of the two is
 free. A reply beat takes its reply slot (section Read replies). Symbol beats
 may use any other cycle and any reply slot that carries no reply.
+
+In every cycle in which ``m_axis_tvalid`` is low, including reset,
+``m_axis_tdata`` and ``m_axis_tuser`` are zero, so an idle cycle never
+carries a stale value.
 
 
 Constellation table
@@ -371,12 +377,16 @@ these:
 * ``e >= a + 8``,
 * ``e`` is later than the reply edge of every earlier accepted read.
 
-If that edge would be ``a + 24`` or later, four replies are already waiting
-ahead of it and the read is dropped. It gets no reply and sets the flag
-DROPPED. The reply queue thus holds four replies, and a read beyond this
-bound is dropped. For example, reads sampled at edges 0 to 5 get replies at
-edges 11, 15, 19, 23 and 27, and the read at edge 5 is dropped (its edge
-would be 31).
+If that edge would be ``a + 24`` or later, the read is dropped. It gets no
+reply and sets the flag DROPPED.
+
+This edge rule is normative. The bound on outstanding reads is the one that
+it gives, so a read is dropped when four replies are already scheduled from
+its earliest slot on. Of reads on consecutive beats with no reply pending,
+the first five are accepted and the sixth is dropped. For example, reads
+sampled at edges 0 to 5 get replies at edges 11, 15, 19, 23 and 27, and the
+read at edge 5 gets none because its edge would be 31. The reply queue of the
+RTL holds five replies in addition to the output register.
 
 
 Status

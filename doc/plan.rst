@@ -143,11 +143,13 @@ Units
 The recursions share their arithmetic modules (``cr_read_path``,
 ``cr_cordic_vector``, ``cr_symbol_metrics``, ``cr_phase_loop``,
 ``cr_cordic_rotate`` and ``cr_track_ring``) and sit together under
-``cr_engines``. The planned total is about 45,000 cells before scan and
-repair. The table is the only unit that ``TABLE_ENTRIES`` scales, and the
-parameter is set within 16 to 32 after the first synthesis to come nearest
-50,000 cells. Throughput does not depend on it. The measured cell count is
-reported in runs/ and the README.
+``cr_engines``. The top instantiates it as ``u_engines``, which holds the
+backward and forward engines (``u_backward``, ``u_forward``) and both ring
+controllers (``u_ring0``, ``u_ring1``). The planned total is about 45,000
+cells before scan and repair. The table is the only unit that
+``TABLE_ENTRIES`` scales, and the parameter is set within 16 to 32 after the
+first synthesis to come nearest 50,000 cells. Throughput does not depend on
+it. The measured cell count is reported in runs/ and the README.
 
 
 Arithmetic
@@ -320,6 +322,12 @@ frame's ``f_prev``, or 0 if it is the frame's first segment, and leaves
 ``f_prev`` unchanged. The last segment of a frame, which the next header
 closes, uses its own frame's ``f_prev`` and ``FGAIN``.
 
+The estimate restarts at every frame, because the first segment takes
+``f_meas`` alone, so frames are independent of one another. This is
+deliberate. The output of a frame depends only on its own references and on
+the header of the next frame, which keeps every later frame intact after an
+overflow or a reset.
+
 Decision quantities
 ~~~~~~~~~~~~~~~~~~~
 
@@ -486,12 +494,6 @@ S0 again) and freed when the streamer has sent the last symbol of their
 segment. Because output leaves in segment order, buffers free in the same
 cyclic order.
 
-The schedule model (``model/schedule.py``), a cycle model of this schedule,
-shows that six segment buffers suffice at 0.5 data symbols per cycle for each
-of the eight frame types, for random frame-by-frame mixes and for input at the
-burst bound. It also fixes the burst bound of the input contract at
-B = 448 data symbols.
-
 Phase-track rings
 ~~~~~~~~~~~~~~~~~
 
@@ -500,21 +502,153 @@ buffer is a ring of 256 words of ten phases (2,560 phases). A full track of
 1,440 phases takes 144 words, so the ring holds one full track and 112 words
 more. A track of length ``L`` takes ``W = ceil(L / 10)`` words, and phase
 ``j`` lies in lane ``j mod 10`` of word ``j / 10``, counted from the track's
-base word in the track's own address direction.
+base word in the direction in which the track is read. The backward pass
+writes the base word, which holds phase 0, last, and the forward pass starts
+its reading there.
 
-Consecutive tracks in one ring run in opposite address directions. A new
-track is placed beside the one being read, and its writer follows that
-track's reader round the ring, so it overwrites only words that have been
-read. The backward pass can thus run ahead of the combiner by the free space.
-An interlock on the two pointers enforces this at any rate:
+A ring holds up to three tracks at once. With ``k`` the newest track in ring
+``b``, backward slot ``b`` may start track ``k+1`` when the slot is idle and
+track ``k-2`` has been completely read. A forward job reads the oldest unread
+track of the ring that its backward slot wrote.
 
-* word ``n_w`` of track ``k+1`` (counted from 0 in write order) may be
-  written only while ``n_w < 256 - W_k + n_r``, where ``n_r`` is the number of
-  words of track ``k`` already read by its forward pass,
-* track ``k-1`` must be completely read before track ``k+1`` starts.
+Track ``k+1`` is placed in one of two ways:
 
-A forward job reads the oldest unread track of the ring that its backward
-slot wrote.
+* If track ``k-1`` has been completely read, or does not exist, track ``k+1``
+  starts one word past the end of track ``k`` (the word that holds its highest
+  phase), and its writer moves in the direction in which track ``k`` is read.
+  The writer goes round the ring and follows the reader of track ``k``.
+* Otherwise track ``k+1`` starts one word past the base of track ``k``, and
+  its writer moves away from track ``k``. It fills the free words and then
+  follows the reader of track ``k-1``. If it reaches the words of track
+  ``k``, it waits until track ``k`` has been completely read.
+
+The general rule is that a track word is written only at an address that
+holds no unread word of another track in the ring. ``cr_track_ring`` enforces
+it with two range compares at any rate of either pass, so the backward pass
+can run ahead of the combiner by the free space. For the two placements the
+rule gives the limits below on word ``n_w`` of track ``k+1``, counted from 0
+in write order, where ``n_r(i)`` is the number of words of track ``i``
+already read.
+
+.. list-table:: Track write interlock
+   :header-rows: 1
+
+   * - Placement of track ``k+1``
+     - Word ``n_w`` may be written while
+   * - Past the end of track ``k``
+     - ``n_w < 256 - W_k + n_r(k)``
+   * - Past the base of track ``k``
+     - ``n_w < 256 - W_(k-1) - W_k + n_r(k-1)``. The words from
+       ``n_w = 256 - W_k`` on lie over track ``k`` and wait until it has been
+       completely read.
+
+A ring holds three tracks because two are too few for short frames. With two
+tracks per ring, where track ``k-1`` must be completely read before track
+``k+1`` starts, the schedule model (section Buffer count and burst bound)
+shows that a steady stream of short 32APSK frames falls about six cycles a
+frame behind the input at 0.5 symbols per cycle and overflows the six
+segment buffers after about 100 frames. With three tracks per ring the
+schedule holds for every frame type and for random mixes.
+
+Buffer count and burst bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The schedule model (``model/schedule.py``) is a cycle model of this schedule
+with the latencies of the RTL. Its standard set runs each of the eight frame
+types alone and five random frame-by-frame mixes, all at 0.5 data symbols per
+cycle. Each case is fed once as a smooth stream and five more times from
+sources that save up the whole allowance of the burst bound and then send it
+back to back. The model reports the peak number of segment buffers in use,
+the slack (the fewest cycles between the freeing of a buffer and its next
+allocation) and the steady-state rate.
+
+The burst bound ``B`` of the input contract is derived with this model. The
+largest bound at which no case of the standard set overflows is 658 data
+symbols. The bound is set with margin at 70 % of this, rounded down to a
+multiple of 16, which gives B = 448 data symbols (68 % of 658). It is well
+above the 45 data symbols that a 90-beat header lets accumulate at 0.5
+symbols per cycle.
+
+The results of the standard set at B = 448, with six segment buffers and
+three tracks per ring, are given below. They are the output of
+``python3 -m model.schedule``, which runs in about 10 s, and ``--search``
+adds the search for the largest safe bound (about 2 minutes). The run fails
+with five segment buffers (``--buffers 5``) or with B = 2000
+(``--burst 2000``), because the buffers then overflow.
+
+.. list-table:: Schedule model at B = 448
+   :header-rows: 1
+
+   * - Case
+     - Frames
+     - Peak buffers
+     - Free
+     - Slack (cycles)
+     - Rate (symbols per cycle)
+     - Msymbol/s
+   * - normal QPSK
+     - 4
+     - 5
+     - 1
+     - 3303
+     - 0.5000
+     - 550.0
+   * - normal 8PSK
+     - 4
+     - 5
+     - 1
+     - 4743
+     - 0.5000
+     - 550.0
+   * - normal 16APSK
+     - 4
+     - 6
+     - 0
+     - 2583
+     - 0.5000
+     - 550.0
+   * - normal 32APSK
+     - 4
+     - 5
+     - 1
+     - 4743
+     - 0.5000
+     - 550.0
+   * - short QPSK
+     - 10
+     - 5
+     - 1
+     - 3663
+     - 0.5000
+     - 550.0
+   * - short 8PSK
+     - 10
+     - 5
+     - 1
+     - 3357
+     - 0.5000
+     - 550.0
+   * - short 16APSK
+     - 10
+     - 5
+     - 1
+     - 3663
+     - 0.5000
+     - 550.0
+   * - short 32APSK
+     - 10
+     - 6
+     - 0
+     - 423
+     - 0.5000
+     - 550.0
+   * - mixes, seeds 1 to 5
+     - 14 each
+     - 6
+     - 0
+     - 423 to 2583
+     - 0.5000
+     - 550.0
 
 
 Memories
