@@ -143,7 +143,7 @@ def case_workload():
 
 
 # configuration traffic
-def case_config():
+def case_config(table_entries):
     stream = new_stream(7, -0.4e-4)
 
     # defaults, masking and reserved addresses
@@ -194,6 +194,15 @@ def case_config():
     stream.read(0, STATUS, into=insert(inserts, 1700))
     stream.write(31, STATUS, 0x1F, into=insert(inserts, 1701))
     frame(stream, 3, "short", inserts=inserts)
+
+    # every entry written and read back, so that a write reaches its own entry alone
+    for entry in range(table_entries):
+        stream.write(entry, 4, 0x100 + entry)
+        stream.idle(2)
+    for entry in range(table_entries):
+        for address in (1, 4):
+            stream.read(entry, address)
+            stream.idle(3)
     terminate(stream, 3)
     return Case("config", "table writes and reads during traffic, outstanding read bound, status clear", stream)
 
@@ -418,15 +427,26 @@ def check_workload(case, lines, meta, wasted):
         raise RuntimeError("workload window is not at exactly 0.5 data symbols per cycle")
 
 
+def rtl_table_entries():
+    """TABLE_ENTRIES as the top of the RTL sets it, so that the vectors follow the design."""
+    top = os.path.join(os.path.dirname(CASES), os.pardir, "rtl", "carrier_recovery.v")
+    with open(top) as handle:
+        for line in handle:
+            words = line.replace("=", " = ").split()
+            if words[:3] == ["parameter", "TABLE_ENTRIES", "="]:
+                return int(words[3].rstrip(","))
+    raise RuntimeError("no TABLE_ENTRIES parameter in the top of the RTL")
+
+
 def main():
     parser = argparse.ArgumentParser(description="writes the bench vectors under tests/cases")
-    parser.add_argument("--table-entries", type=int, default=32)
+    parser.add_argument("--table-entries", type=int, default=rtl_table_entries())
     parser.add_argument("--out", default=CASES, help="folder for the .in and .exp files")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
 
     builders = {"qpsk": case_qpsk, "psk8": case_psk8, "apsk16": case_apsk16, "apsk32": case_apsk32,
-                "mixed": case_mixed, "workload": case_workload, "config": case_config,
+                "mixed": case_mixed, "workload": case_workload, "config": lambda: case_config(args.table_entries),
                 "flush": case_flush, "overflow": case_overflow,
                 "errors": lambda: case_errors(args.table_entries), "reset": case_reset}
     names = args.names or list(builders)

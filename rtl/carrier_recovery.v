@@ -1,5 +1,5 @@
 module carrier_recovery #(
-  parameter TABLE_ENTRIES = 32
+  parameter TABLE_ENTRIES = 16
 ) (
   input         clk_core,
   input         rst_n,
