@@ -192,7 +192,8 @@ class Stream:
             word = ((int(q_values[n]) & 0x3FF) << 10) | (int(i_values[n]) & 0x3FF)
             meta = None
             if kind == "header":
-                user = TAG_HEADER | (TAG_FRAME_START if position == 0 else 0) | (index << 4)
+                # only the frame start's index counts, so the other header symbols carry other values
+                user = TAG_HEADER | ((TAG_FRAME_START | (index << 4)) if position == 0 else (((index + position) & 31) << 4))
             elif kind == "pilot":
                 user = TAG_PILOT
             else:

@@ -200,7 +200,7 @@ def case_config(table_entries):
         stream.write(entry, 4, 0x100 + entry)
         stream.idle(2)
     for entry in range(table_entries):
-        for address in (1, 4):
+        for address in range(13):
             stream.read(entry, address)
             stream.idle(3)
     terminate(stream, 3)
