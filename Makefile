@@ -10,7 +10,7 @@ MODEL_SOURCES := $(sort $(wildcard model/*.py))
 RTL_SOURCES := $(sort $(wildcard rtl/*.v))
 CASES := qpsk psk8 apsk16 apsk32 mixed workload config flush overflow errors reset
 
-.PHONY: all ci vectors check-vectors model-check bench function early signoff clean FORCE
+.PHONY: all ci vectors check-vectors model-check bench function early picture clean FORCE
 
 all: place
 
@@ -46,6 +46,10 @@ include flow/flow.mk
 
 early: $(PLACED_ODB)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff_early
+
+# the placement picture that the README shows
+picture: $(PLACED_ODB)
+	PICTURE_ODB=$(PLACED_ODB) PICTURE_PNG=runs/place.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 ci: model-check check-vectors function place check-floorplan early
 
