@@ -313,10 +313,17 @@ def case_reset():
 
     stream.read(2, 7)
     second = frame(stream, 3, "short")
+    frame(stream, 2, "short", truncate=4000)
+    frame(stream, 2, "short", truncate=3000)
+
+    # a reset while both backward slots hold tracks in flight
+    frame(stream, 1, "normal", truncate=5000)
+    stream.reset(3)
+    third = frame(stream, 3, "short")
     terminate(stream, 3)
     case = Case("reset", "resets in mid traffic, a frame start and a read in the first cycle after reset",
                 stream, mode="lossy")
-    case.require = [first, second]
+    case.require = [first, second, third]
     return case
 
 
