@@ -21,13 +21,14 @@ framer, estimator, table, recursions and streamer in the central region.
 
 The design is **not signed off**. It has been taken through placement; clock
 tree, routing, GDS and the full sign-off run have not been run yet. The RTL is
-not frozen. Figures below come from commit `FIGURES_COMMIT`.
+not frozen. Figures below come from commit b3b4d97 (bench, placement, early sign-off), the mutant figures from commit 614bdd1 and coverage from commit ce88ac6.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | Bit-exact against the reference model, four constellations and frame-by-frame changes | every beat | 11 of 11 bench runs pass | `signoff run --only lock,design,bench` |
 | Throughput | at least 550 Msymbol/s | 550.0 (103,950 symbols in 207,900 cycles) | bench run `workload` |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (seven survivors listed in runs/mutants.rst) | `signoff run --only mutants` |
+| Coverage of the RTL by the bench | 90 % of lines and of branches | 98.4 % of lines, 97.8 % of branches | `signoff run --only coverage` |
 | Cell count | about 50,000 (an estimate) | 73,850 at synthesis, 72,272 placed (TABLE_ENTRIES = 16) | runs/table_entries.rst |
 | Outline | 4:1, long edges north and south | 414.72 x 105.57 um (3.93:1) | `place-1` |
 | Utilization at start | 54 % | 54.01 % (54.20 % placed) | `place-1`, scripts/check_floorplan.tcl |
