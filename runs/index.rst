@@ -28,6 +28,16 @@ the clock tree.
      - not run
      - 43,782 (414.72 x 105.57)
      - place-1.rst
+   * - cts-explore-1
+     - b3b4d97
+     - stock clock tree; global route stopped
+     - -178
+     - -5,109
+     - 8,181 hold buffers inserted
+     - not converging, stopped
+     - not run
+     - 43,782
+     - cts-explore-1.rst
    * - schedule model
      - 759d32a
      - cycle model
@@ -58,3 +68,13 @@ the clock tree.
      - 
      - 
      - mutants.rst
+   * - own checks
+     - ce88ac6
+     - failure demonstrations
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - own_checks.rst

@@ -49,13 +49,17 @@ The remaining survivors and the reason each still stands:
      - It adds a read of buffer 1 in the streamer's phase, whose data nobody
        takes. Equivalent in effect.
    * - ``cr_backward.v:145`` slot 1 ``write_pending`` without reset
-     - Needs a reset while backward slot 1 holds a pending track write; the
-       reset run's two resets do not land there. Open.
+     - Needs a reset while backward slot 1 holds a pending track write. A
+       third reset, 5,000 symbols into a normal 8PSK frame (commit ce88ac6),
+       did not land there either. Open.
    * - ``cr_backward.v:179`` slot 1 ``inject_word`` bit 2 stuck at 1
-     - Not analysed to the end. Open.
+     - The count only feeds the ring interlock, so the mutant makes the slot
+       stall earlier and changes no output. A test would have to measure the
+       stall itself. Open.
    * - ``cr_read_path.v:149`` forward slot 0 fetch count bit 8 stuck at 1
      - Segments hold at most 240 words, so the mutant only adds fetches past
        the segment that no output uses.
 
-These are listed as weaknesses of the bench. The check itself passes
+The run at commit ce88ac6 gave the same 27 of 30 and 16 of 20 with the same
+seven survivors. These are listed as weaknesses of the bench. The check itself passes
 (``PASS mutants 2 of 2 items passed``).
