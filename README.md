@@ -27,7 +27,7 @@ not frozen. Figures below come from commit b3b4d97 (bench, placement, early sign
 |---|---|---|---|
 | Bit-exact against the reference model, four constellations and frame-by-frame changes | every beat | 11 of 11 bench runs pass | `signoff run --only lock,design,bench` |
 | Throughput | at least 550 Msymbol/s | 550.0 (103,950 symbols in 207,900 cycles) | bench run `workload` |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (seven survivors listed in runs/mutants.rst) | `signoff run --only mutants` |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (seven survivors listed in runs/mutants.rst) | `signoff run --only mutants`, commits 614bdd1 and ce88ac6 |
 | Coverage of the RTL by the bench | 90 % of lines and of branches | 98.4 % of lines, 97.8 % of branches | `signoff run --only coverage` |
 | Cell count | about 50,000 (an estimate) | 73,850 at synthesis, 72,272 placed (TABLE_ENTRIES = 16) | runs/table_entries.rst |
 | Outline | 4:1, long edges north and south | 414.72 x 105.57 um (3.93:1) | `place-1` |
@@ -43,7 +43,10 @@ not frozen. Figures below come from commit b3b4d97 (bench, placement, early sign
 | Liberty models within 5 ps of the routed block | | not built yet | open |
 
 Figures that rest on the fakeram macros' typical-only timing view are
-estimates.
+estimates. The workload offers exactly 0.5 data symbols per cycle, so its
+throughput figure shows that the block keeps up with the specification's rate,
+not how much more it could take; the schedule model gives each recursion
+direction 2/3 of a symbol per cycle.
 
 ## Building and testing
 
@@ -59,7 +62,7 @@ The test command, which `.ci/run` calls step by step, is
 It runs the model's own checks (`make model-check`: arithmetic self-check,
 constellation check, schedule model), regenerates the vectors and compares
 them with the committed ones (`make check-vectors`), runs
-`signoff run signoff/carrier_recovery.toml --only lock,design,bench,mutants`
+`signoff run signoff/carrier_recovery.toml --only lock,design,bench,coverage,mutants`
 (`make function`), the flow through placement with its checks (`make place`),
 the floorplan and scan check (`make check-floorplan`) and
 `signoff run --early` on the placed database (`make early`).
@@ -86,6 +89,12 @@ output goes to `build/`.
 ## Open items
 
 - Clock tree, routing, GDS and the full sign-off in both modes are not done.
+  An exploratory run of the flow's stock tree (runs/cts-explore-1.rst) put the
+  clock gates on the SRAMs' tree and reached 570 ps of insertion delay and
+  399 ps of skew, so the tree needs the designed trunk.
+- `scan_en` is one unbuffered net of 16,908 pins until it gets a tree.
+- About 10 % of each memory wrapper's cells are placed in the central region
+  rather than in their channel (runs/place-1.rst); timing still meets.
 - The cell count is about 48 % above the specification's estimate at the
   smallest table; see runs/table_entries.rst.
 - Seven mutants survive (runs/mutants.rst).
