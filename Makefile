@@ -5,12 +5,13 @@ TOP := carrier_recovery
 CONFIG := signoff/$(TOP).toml
 STAMPS := build/stamps
 SIGNOFF_CORES ?= 8
+FUNCTION_CORES ?= 4
 
 MODEL_SOURCES := $(sort $(wildcard model/*.py))
 RTL_SOURCES := $(sort $(wildcard rtl/*.v))
 CASES := qpsk psk8 apsk16 apsk32 mixed workload config flush overflow errors reset
 
-.PHONY: all ci vectors check-vectors model-check bench function early picture clean FORCE
+.PHONY: all ci ci-function ci-flow vectors check-vectors model-check bench function early picture clean FORCE
 
 all: place
 
@@ -40,7 +41,7 @@ bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_bench
 
 function:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff_function
+	signoff run $(CONFIG) -j $(FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 include flow/flow.mk
 
@@ -51,7 +52,16 @@ early: $(PLACED_ODB)
 picture: $(PLACED_ODB)
 	PICTURE_ODB=$(PLACED_ODB) PICTURE_PNG=runs/place.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
-ci: model-check check-vectors function place check-floorplan early
+# the test command: model checks first, then the bench and mutants beside the flow, on cores of their own
+ci:
+	$(MAKE) --no-print-directory model-check check-vectors
+	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+
+ci-function:
+	$(MAKE) --no-print-directory -j1 function
+
+ci-flow:
+	$(MAKE) --no-print-directory -j1 place check-floorplan early
 
 clean:
 	rm -rf build/*

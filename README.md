@@ -55,7 +55,7 @@ Tools the project needs, all installed on the project's machines: the
 OpenROAD and OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform,
 Yosys with read_slang, Verilator, Icarus Verilog, and Python 3 with NumPy.
 
-The test command, which `.ci/run` calls step by step, is
+The test command, which `.ci/run` calls, is
 
     make ci
 
@@ -63,7 +63,8 @@ It runs the model's own checks (`make model-check`: arithmetic self-check,
 constellation check, schedule model), regenerates the vectors and compares
 them with the committed ones (`make check-vectors`), runs
 `signoff run signoff/carrier_recovery.toml --only lock,design,bench,coverage,mutants`
-(`make function`), the flow through placement with its checks (`make place`),
+(`make function`, on four cores beside the flow), the flow through placement
+with its checks (`make place`),
 the floorplan and scan check (`make check-floorplan`) and
 `signoff run --early` on the placed database (`make early`).
 
