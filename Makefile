@@ -9,7 +9,7 @@ FUNCTION_CORES ?= 4
 
 MODEL_SOURCES := $(sort $(wildcard model/*.py))
 RTL_SOURCES := $(sort $(wildcard rtl/*.v))
-CASES := qpsk psk8 apsk16 apsk32 mixed workload config flush overflow errors reset
+CASES := qpsk psk8 apsk16 apsk32 mixed workload config flush overflow errors reset review
 
 .PHONY: all ci ci-function ci-flow vectors check-vectors model-check bench function early picture clean FORCE
 

@@ -60,7 +60,8 @@
       "+test=flush",
       "+test=overflow",
       "+test=errors",
-      "+test=reset"
+      "+test=reset",
+      "+test=review"
     ]
   },
   "spec": "doc/plan.rst",

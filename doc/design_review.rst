@@ -6,7 +6,8 @@ had no part in writing it and who were given only the requirements and the
 specification. Each looked for one kind of failure (ordinary operation,
 limits, errors and mode changes, and budgets), worked concrete cases through
 the specification and reported only the faults that a failing case showed.
-The specification was then fixed as the table records.
+The specification was then fixed as the table records. A second review of
+the specification, against the same requirements, gave rows R12 to R14.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +111,33 @@ The specification was then fixed as the table records.
        rings).
      - schedule model (model/schedule.py) with RING_TRACKS = 3, and bench
        run workload
+   * - R12
+     - A frame start arrives between the words that rewrite its entry, so its
+       snapshot mixes old and new values. The case assumed a packet of six
+       words per entry, but a write carries one register in a header and one
+       data word.
+     - minor
+     - None in the design. A write acts at its data word, so a frame start
+       between header and data word uses the old value and the next frame
+       the new one. The outcome is now stated for both orders (*Carrier
+       recovery interface*, section Requests that meet).
+     - bench run review
+   * - R13
+     - Back-to-back 16APSK normal frames put a third track into a ring while
+       the two before it are unread, and an interlock on two pointers
+       protects only one of their readers.
+     - major
+     - None needed. Each ring keeps three track records and checks every
+       track word against the unread words of both older tracks, whichever
+       forward slot reads them (S1).
+     - schedule model (model/schedule.py) word check on back-to-back 16APSK
+       normal frames, and bench runs apsk16 and workload
+   * - R14
+     - A frame start in the first cycle after reset selects a table entry
+       whose contents after reset were not stated, and clock gates that are
+       closed would keep the old values.
+     - minor
+     - None in the design. Every reset loads the default entries through
+       entry clock gates that are enabled during reset. The interface states
+       that written entries must be written again after a reset.
+     - bench run review

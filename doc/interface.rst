@@ -360,9 +360,14 @@ A flush is a header alone (section Flush). A header with opcode 3 is a header
 alone and does nothing. The entry index and register address of a flush or of
 opcode 3 are not used.
 
-A write updates the table at once, and it takes effect at the next frame
-start because each frame uses its own snapshot. A write at any beat before a
-frame start is seen by that frame, and a write at any later beat is not.
+A write updates its register at the beat of its data word. It takes effect
+at the next frame start, because each frame uses its own snapshot. A frame
+start sees every write whose data word was accepted before it, and no write
+whose data word comes later. A frame start that falls between the header and
+the data word of a write therefore uses the old value of that register, and
+the next frame start uses the new one. Each write covers one register, so a
+frame start between two writes to one entry uses the first new value
+together with the old values of the registers written later.
 
 Read replies
 ~~~~~~~~~~~~
@@ -437,6 +442,10 @@ together with ``rst_n`` low is dropped.
 When ``rst_n`` is first sampled low at edge ``r``, beats already in the
 output pipeline can still appear after edges ``r`` and ``r + 1``, two at most.
 From edge ``r + 2`` ``m_axis_tvalid`` is low until the block has new output.
+
+Every reset, the power-up reset included, loads the default entries. A
+frame start in the first accepted beat after reset uses the default entry of
+its index, and entries written before a reset must be written again.
 
 Reset returns every state to its initial value:
 
@@ -526,3 +535,13 @@ Requests that meet
    * - A configuration packet split by symbols
      - The packet's words are taken in the order of the configuration beats,
        and the symbols between them are handled normally.
+   * - A frame start between the header and the data word of a write
+     - The frame uses the old value of the register. The write takes effect
+       at its data word, and the next frame start that selects the entry
+       uses the new value.
+   * - A frame start between two writes to one entry
+     - The frame uses the value of the first write and the old value of the
+       register that the second one writes.
+   * - A frame start in the first accepted beat after reset
+     - The frame uses the default entry of its index, whatever the entry
+       held before the reset.

@@ -542,6 +542,14 @@ already read.
        ``n_w = 256 - W_k`` on lie over track ``k`` and wait until it has been
        completely read.
 
+The schedule model records the cycle at which each track word is written
+and read, and checks that no word is written while it holds an unread word
+of another track, whichever forward slot reads that track. Back-to-back
+16APSK normal frames put three live tracks into a ring at each frame
+boundary. In the model, the first track of the next frame starts while the
+ring still holds 72 unread words of a 1,440-symbol track and the whole
+360-symbol track of the frame's end, and the rule holds without a stall.
+
 A ring holds three tracks because two are too few for short frames. With two
 tracks per ring, where track ``k-1`` must be completely read before track
 ``k+1`` starts, the schedule model (section Buffer count and burst bound)
@@ -784,8 +792,10 @@ cycle after reset. The rules seen at the ports are given in *Carrier recovery
 interface*, section Reset.
 
 Every valid, state and counter register is reset. Datapath registers may go
-without reset. A four-state simulation checks that no control output is
-unknown after reset.
+without reset. The clock gate of each table entry is enabled while the
+internal reset is asserted, so that every reset, the power-up reset
+included, loads the default entries through the gated clock. A four-state
+simulation checks that no control output is unknown after reset.
 
 
 Scan and clock gating
@@ -1016,3 +1026,7 @@ these vectors and compares every output beat.
    * - reset
      - Reset alone in mid-traffic, and a frame start in the first cycle
        after reset
+   * - review
+     - A frame start between the header and the data word of a write, a
+       frame before any write after power-up, and a frame start in the first
+       cycle after a reset in mid-traffic that selects a rewritten entry

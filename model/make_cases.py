@@ -327,6 +327,42 @@ def case_reset():
     return case
 
 
+# a frame start inside a write packet, and the table after reset
+def case_review():
+    stream = new_stream(12, 0.7e-4)
+
+    # the first frame after power-up, before any write
+    powered = frame(stream, 7, "short")
+
+    # a complete write, then a frame start between the header and the data word of the next one
+    inserts = {}
+    stream.write(7, 7, 40, into=insert(inserts, ("header", 0)))
+    stream.raw(config_header(OPCODE_WRITE, 7, 6), TAG_CONFIG, into=insert(inserts, ("header", 0)))
+    stream.raw(110, TAG_CONFIG, into=insert(inserts, ("header", 1)))
+    stream.read(7, 6, into=insert(inserts, ("header", 2)))
+    straddled = frame(stream, 7, "short", inserts=inserts)
+    stream.mirror_write(7, 6, 110)
+
+    # the next frame sees both writes
+    inserts = {}
+    stream.write(7, 4, 125, into=insert(inserts, 1000))
+    stream.write(7, 12, 160, into=insert(inserts, 1000))
+    after = frame(stream, 7, "short", inserts=inserts)
+
+    # a reset in mid traffic while the entry holds written values, late enough for the earlier frames to drain
+    frame(stream, 7, "normal", truncate=5000)
+    stream.reset(4)
+    inserts = {}
+    stream.read(7, 6, into=insert(inserts, 100))
+    stream.read(7, 4, into=insert(inserts, 100))
+    defaults = frame(stream, 7, "short", inserts=inserts)
+    terminate(stream, 7)
+    case = Case("review", "a frame start between the words of a write, frames after power-up and after a reset "
+                "that use a rewritten entry", stream, mode="lossy")
+    case.require = [powered, straddled, after, defaults]
+    return case
+
+
 def reference_spacing(lines):
     """Fewest input beats between the ends of two successive references."""
     run = None
@@ -455,7 +491,7 @@ def main():
     builders = {"qpsk": case_qpsk, "psk8": case_psk8, "apsk16": case_apsk16, "apsk32": case_apsk32,
                 "mixed": case_mixed, "workload": case_workload, "config": lambda: case_config(args.table_entries),
                 "flush": case_flush, "overflow": case_overflow,
-                "errors": lambda: case_errors(args.table_entries), "reset": case_reset}
+                "errors": lambda: case_errors(args.table_entries), "reset": case_reset, "review": case_review}
     names = args.names or list(builders)
     os.makedirs(args.out, exist_ok=True)
     start = time.time()

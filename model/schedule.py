@@ -102,13 +102,18 @@ class Segment:
 
 
 class Track:
-    __slots__ = ("words", "first", "step", "read_done")
+    __slots__ = ("words", "first", "step", "read_done", "start", "segment", "writes", "reads", "waits")
 
     def __init__(self, words, first, step):
         self.words = words
         self.first = first
         self.step = step
         self.read_done = None
+        self.start = None
+        self.segment = None
+        self.writes = []
+        self.reads = []
+        self.waits = 0
 
     def position(self, written):
         return (self.first + self.step * written) % RING_WORDS
@@ -119,6 +124,7 @@ class Ring:
         self.capacity = capacity
         self.free_at = [0] * RING_WORDS
         self.tracks = []
+        self.history = []
 
     def ready(self):
         if len(self.tracks) < self.capacity:
@@ -136,7 +142,9 @@ class Ring:
                 track = Track(words, newest.position(newest.words), newest.step)
             else:
                 track = Track(words, newest.first - newest.step, -newest.step)
+        track.start = start
         self.tracks.append(track)
+        self.history.append(track)
         del self.tracks[:-self.capacity]
         return track
 
@@ -232,6 +240,7 @@ def backward_pass(length, slot, start, ring, track):
             if phase_lane == PHASES_PER_WORD - 1 or j == length - 1:
                 free = free_at[(first_address + direction * written) % RING_WORDS]
                 if cycle < free:
+                    track.waits += free - cycle
                     cycle = free
                 written += 1
 
@@ -243,6 +252,7 @@ def backward_pass(length, slot, start, ring, track):
             if phase_lane == 0:
                 last_write = align(max(cycle + LOOP_LATENCY + TRACK_PACK_LATENCY, last_write + 1),
                                    TRACK_WRITE_PHASE, PORT_CYCLES)
+                track.writes.append((track.position(written - 1), last_write))
             ready += UNPACK_SPACING
             j -= 1
     return last_write + 1
@@ -308,6 +318,7 @@ def forward_pass(length, slot, start, ring, track):
 
     for word, read in enumerate(reads):
         ring.free_at[track.position(track_words - 1 - word)] = read + 1
+        track.reads.append((track.position(track_words - 1 - word), read))
     track.read_done = reads[-1] + 1
     return last_write + 1, writebacks
 
@@ -347,6 +358,7 @@ def schedule(segments, buffers, ring_tracks):
         last_backward = start
         ring = rings[slot]
         track = ring.place((segment.length + PHASES_PER_WORD - 1) // PHASES_PER_WORD, start)
+        track.segment = index
         backward_done = backward_pass(segment.length, slot, start, ring, track)
         backward_free[slot] = backward_done + DISPATCH_LATENCY
 
@@ -387,7 +399,64 @@ def schedule(segments, buffers, ring_tracks):
         in_use += change
         peak = max(peak, in_use)
 
-    return {"overflow": overflow, "peak": peak, "slack": slack, "first_output": first_output}
+    return {"overflow": overflow, "peak": peak, "slack": slack, "first_output": first_output, "rings": rings}
+
+
+def ring_check(rings):
+    """Words written over an unread word of another track, most live tracks and most tracks read at once."""
+    overwrites = []
+    writes = 0
+    most_live = 0
+    most_read = 0
+    for number, ring in enumerate(rings):
+        occupants = {}
+        for track in ring.history:
+            read_at = dict(track.reads)
+            for address, cycle in track.writes:
+                occupants.setdefault(address, []).append((cycle, read_at.get(address)))
+                writes += 1
+        for address, words in occupants.items():
+            words.sort()
+            for (_, read), (written, _) in zip(words, words[1:]):
+                if read is None or written <= read:
+                    overwrites.append((number, address, written, read))
+
+        # every track whose last word is still unread when a new track starts is live, readers included
+        for track in ring.history:
+            live = sum(1 for other in ring.history
+                       if other.start <= track.start and (other is track or other.read_done > track.start))
+            most_live = max(most_live, live)
+        events = sorted([(track.reads[0][1], 1) for track in ring.history if track.reads]
+                        + [(track.read_done, -1) for track in ring.history if track.reads])
+        reading = 0
+        for _, change in events:
+            reading += change
+            most_read = max(most_read, reading)
+    return {"overwrites": overwrites, "writes": writes, "live": most_live, "read": most_read}
+
+
+def three_tracks(frames=4):
+    """Back-to-back 16APSK normal frames: the first start with three live tracks in one ring."""
+    segments, result = run([16200] * frames, SMOOTH_BURST, SEGMENT_BUFFERS, RING_TRACKS, "smooth", 1)
+    report = ring_check(result["rings"])
+    for number, ring in enumerate(result["rings"]):
+        for track in ring.history:
+            live = [other for other in ring.history
+                    if other.start < track.start and other.read_done > track.start]
+            if len(live) < 2:
+                continue
+            print(f"16APSK normal frames: ring {number}, track of segment {track.segment} starts at cycle "
+                  f"{track.start} with two live tracks")
+            print(f"{'segment':>8} {'length':>6} {'words':>5} {'unread':>6} {'write from':>10} {'write to':>9} "
+                  f"{'read from':>9} {'read to':>8} {'waits':>5}")
+            for other in live + [track]:
+                unread = sum(1 for _, cycle in other.reads if cycle >= track.start)
+                print(f"{other.segment:>8} {segments[other.segment].length:>6} {other.words:>5} {unread:>6} "
+                      f"{other.writes[0][1]:>10} {other.writes[-1][1]:>9} {other.reads[0][1]:>9} "
+                      f"{other.read_done - 1:>8} {other.waits:>5}")
+            return report
+    print("16APSK normal frames: no ring ever holds three live tracks")
+    return report
 
 
 def measure(segments, result, frames, period):
@@ -466,13 +535,20 @@ def check(task):
     overflow = result["overflow"] is not None
     peak = result["peak"]
     slack = result["slack"]
+    rings = ring_check(result["rings"])
+    rings["overwrites"] = len(rings["overwrites"])
     for source, source_seed in sources(seed):
         _, result = run(frames, burst, buffers, ring_tracks, source, source_seed)
         overflow = overflow or result["overflow"] is not None
         peak = max(peak, result["peak"])
         if result["slack"] is not None:
             slack = result["slack"] if slack is None else min(slack, result["slack"])
-    return name, stable and not overflow, overflow, peak, slack, rate, drift
+        more = ring_check(result["rings"])
+        rings["overwrites"] += len(more["overwrites"])
+        rings["writes"] += more["writes"]
+        rings["live"] = max(rings["live"], more["live"])
+        rings["read"] = max(rings["read"], more["read"])
+    return name, stable and not overflow, overflow, peak, slack, rate, drift, rings
 
 
 def standard_set(repeat):
@@ -521,9 +597,9 @@ def main():
 
     print(f"{args.buffers} segment buffers, {args.ring_tracks} tracks per ring, burst bound B = {burst}")
     print(f"{'case':16} {'frames':>6} {'peak':>5} {'free':>5} {'slack':>7} {'max B':>6} "
-          f"{'rate':>7} {'Msym/s':>7} {'drift':>6}")
+          f"{'rate':>7} {'Msym/s':>7} {'drift':>6} {'tracks':>6} {'read':>4} {'over':>4}")
     passed = True
-    for (name, frames, _, _), (_, good, overflow, peak, slack, rate, drift) in zip(cases, checks):
+    for (name, frames, _, _), (_, good, overflow, peak, slack, rate, drift, rings) in zip(cases, checks):
         limit, open_ended = limits.get(name, (None, False))
         limit_text = "-" if limit is None else (">=" if open_ended else "") + str(limit)
         free_text = "OVF" if overflow else str(args.buffers - peak)
@@ -532,8 +608,18 @@ def main():
         speed_text = "-" if rate is None else f"{rate * CLOCK_MHZ:.1f}"
         drift_text = "-" if drift is None else str(drift)
         print(f"{name:16} {len(frames):>6} {peak:>5} {free_text:>5} {slack_text:>7} {limit_text:>6} "
-              f"{rate_text:>7} {speed_text:>7} {drift_text:>6}")
-        passed = passed and good
+              f"{rate_text:>7} {speed_text:>7} {drift_text:>6} {rings['live']:>6} {rings['read']:>4} "
+              f"{rings['overwrites']:>4}")
+        passed = passed and good and rings["overwrites"] == 0
+
+    # track words written over unread words of another track, summed over every case and source
+    overwrites = sum(rings["overwrites"] for *_, rings in checks)
+    writes = sum(rings["writes"] for *_, rings in checks)
+    print(f"track words written {writes}, over an unread word of another track {overwrites}")
+    scenario = three_tracks()
+    print(f"16APSK normal frames: {scenario['writes']} track words written, {len(scenario['overwrites'])} over an "
+          f"unread word, up to {scenario['live']} live tracks and {scenario['read']} tracks read at once in a ring")
+    passed = passed and not scenario["overwrites"]
 
     if limits:
         largest = min(limit for limit, _ in limits.values())
