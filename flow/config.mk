@@ -4,7 +4,7 @@ export PLATFORM = asap7
 export FLOW_VARIANT = base
 
 export VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
-export SDC_FILE = constraints/carrier_recovery_func.sdc
+export SDC_FILE = constraints/carrier_recovery_flow.sdc
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib

@@ -193,6 +193,63 @@ foreach inst [$block getInsts] {
 }
 result "scan flip-flops" [expr {$plain == 0 && $scan > 0}] "$scan scan, $plain plain"
 
+# scan chains, traced from each scan_in through buffers and flip-flops to a scan_out
+proc scan_reach {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found $inst
+            } elseif {[regexp {^(BUF|HB)} $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+set lengths {}
+set stitched 0
+set chains_ok 1
+for {set chain 0} {$chain < 8} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    while {$length <= $scan} {
+        set found [scan_reach $net]
+        if {[llength $found] != 1} {
+            puts "chain $chain: [llength $found] scan loads after $length flip-flops"
+            set chains_ok 0
+            break
+        }
+        set found [lindex $found 0]
+        if {[string match scan_out* $found]} {
+            if {$found ne "scan_out\[$chain\]"} {
+                set chains_ok 0
+            }
+            break
+        }
+        incr length
+        set net [[$found findITerm QN] getNet]
+    }
+    lappend lengths $length
+    incr stitched $length
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+result "scan chains" [expr {$chains_ok && $stitched == $scan && $longest - $shortest <= 1}] \
+    "8 chains of $shortest to $longest, $stitched of $scan flip-flops, each from scan_in to scan_out"
+
 if {$failed} {
     error "$failed floorplan check(s) failed on $odb"
 }
