@@ -11,7 +11,7 @@ MODEL_SOURCES := $(sort $(wildcard model/*.py))
 RTL_SOURCES := $(sort $(wildcard rtl/*.v))
 CASES := qpsk psk8 apsk16 apsk32 mixed workload config flush overflow errors reset review
 
-.PHONY: all ci ci-function ci-flow vectors check-vectors model-check bench function early picture clean FORCE
+.PHONY: all ci ci-function ci-flow vectors check-vectors model-check bench function early picture picture-route signoff clean FORCE
 
 all: place
 
@@ -44,13 +44,26 @@ function:
 	signoff run $(CONFIG) -j $(FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 include flow/flow.mk
+include scripts/own_checks.mk
 
 early: $(PLACED_ODB)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff_early
 
+# the whole sign-off from a clean checkout: layout to GDS, the sign-off command in both modes at
+# every corner, then the project's own scripts, which run whatever the command's verdict
+signoff: $(FINAL_ODB) $(FINAL_GDS)
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
 # the placement picture that the README shows
 picture: $(PLACED_ODB)
 	PICTURE_ODB=$(PLACED_ODB) PICTURE_PNG=runs/place.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+# the routed layout, signal and clock wires shown, power straps hidden
+picture-route: $(FINAL_ODB)
+	PICTURE_ODB=$(FINAL_ODB) PICTURE_PNG=runs/route.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture_route.tcl
 
 # the test command: model checks first, then the bench and mutants beside the flow, on cores of their own
 ci:

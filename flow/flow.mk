@@ -12,16 +12,29 @@ PLACED_ODB = $(flow_results)/3_place.odb
 # the platform overwrites DONT_USE_CELLS, so it goes on the command line; DFFHQx4 has no scan twin
 flow_dont_use = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+# each stage reads its own settings, which include those of the stages before it
+orfs_at = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) \
 	WORK_HOME=$(FLOW_WORK) RESULTS_DIR=$(flow_results) LOG_DIR=$(flow_logs) \
 	REPORTS_DIR=$(flow_reports) OBJECTS_DIR=$(flow_objects) \
 	NUM_CORES=8 VERILOG_FILES="$(FLOW_RTL)" DONT_USE_CELLS="$(flow_dont_use)"
+orfs = $(call orfs_at,flow/config.mk)
+orfs_cts = $(call orfs_at,flow/cts.mk)
+orfs_route = $(call orfs_at,flow/route.mk)
+ROUTED_ODB = $(flow_results)/5_route.odb
+FINAL_ODB = $(flow_results)/6_final.odb
+FINAL_GDS = $(flow_results)/6_final.gds
 
 # a stage reruns when the hash of its inputs changes, never on a date alone
-flow_synth_inputs = flow/config.mk flow/synth.mk constraints/carrier_recovery_func.sdc $(FLOW_RTL)
-flow_floorplan_inputs = $(flow_results)/1_synth.v flow/floorplan.mk flow/outline.tcl flow/pins.tcl \
+flow_synth_inputs = flow/config.mk flow/synth.mk constraints/carrier_recovery_func.sdc \
+	constraints/carrier_recovery_flow.sdc $(FLOW_RTL)
+flow_floorplan_inputs = $(flow_results)/1_synth.v $(flow_results)/1_synth.sdc flow/floorplan.mk flow/outline.tcl flow/pins.tcl \
 	flow/macros.tcl flow/scan.tcl flow/pdn.tcl flow/checks.tcl
-flow_place_inputs = $(flow_results)/2_floorplan.odb flow/place.mk flow/supplies.tcl flow/checks.tcl
+flow_place_inputs = $(flow_results)/2_floorplan.odb flow/place.mk flow/scan_stitch.tcl flow/supplies.tcl \
+	flow/checks.tcl
+flow_cts_inputs = $(PLACED_ODB) flow/cts.mk flow/clock_pre.tcl flow/clock_post.tcl \
+	constraints/carrier_recovery_flow.sdc constraints/carrier_recovery_func.sdc
+flow_route_inputs = $(flow_results)/4_cts.odb flow/route.mk
+flow_final_inputs = $(ROUTED_ODB) flow/final_pre.tcl
 
 define flow_hash
 	@mkdir -p $(@D)
@@ -41,6 +54,15 @@ $(flow_hashes)/floorplan: $(flow_results)/1_synth.v flow-always
 $(flow_hashes)/place: $(flow_results)/2_floorplan.odb flow-always
 	$(call flow_hash,$(flow_place_inputs))
 
+$(flow_hashes)/cts: $(PLACED_ODB) flow-always
+	$(call flow_hash,$(flow_cts_inputs))
+
+$(flow_hashes)/route: $(flow_results)/4_cts.odb flow-always
+	$(call flow_hash,$(flow_route_inputs))
+
+$(flow_hashes)/final: $(ROUTED_ODB) flow-always
+	$(call flow_hash,$(flow_final_inputs))
+
 .DELETE_ON_ERROR:
 
 $(flow_results)/1_synth.v: $(flow_hashes)/synth
@@ -57,10 +79,22 @@ $(PLACED_ODB): $(flow_hashes)/place
 	$(orfs) do-place
 	$(orfs) run RUN_SCRIPT=flow/checks.tcl RUN_LOG_NAME_STEM=3_6_checks CHECK_STAGE=place
 
-.PHONY: synth floorplan place check-floorplan
+$(flow_results)/4_cts.odb: $(flow_hashes)/cts
+	$(orfs_cts) do-cts
+
+$(ROUTED_ODB): $(flow_hashes)/route
+	$(orfs_route) do-route
+
+$(FINAL_ODB) $(FINAL_GDS) &: $(flow_hashes)/final
+	$(orfs_route) do-finish do-gds
+
+.PHONY: synth floorplan place cts route final check-floorplan
 synth: $(flow_results)/1_synth.v
 floorplan: $(flow_results)/2_floorplan.odb
 place: $(PLACED_ODB)
+cts: $(flow_results)/4_cts.odb
+route: $(ROUTED_ODB)
+final: $(FINAL_ODB) $(FINAL_GDS)
 
 check-floorplan: $(PLACED_ODB)
 	$(orfs) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
