@@ -53,7 +53,7 @@ early: $(PLACED_ODB)
 # every corner, then the project's own scripts, which run whatever the command's verdict
 signoff: $(FINAL_ODB) $(FINAL_GDS)
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff || status=1; \
+	signoff run $(CONFIG) -D work=$(FLOW_WORK) -j $(SIGNOFF_CORES) --out build/signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

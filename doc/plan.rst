@@ -777,6 +777,26 @@ chip can balance eight copies. Flip-flops and the clock tree use LVT cells.
 The project's scripts report insertion delay and skew at each corner, and the
 figures are reported in runs/ and the README.
 
+The tree is built in the layout as follows.
+
+* Every clock gate is cloned, so that each copy clocks at most 24 nearby
+  registers from their centre. The tree builder balances a gate as one sink,
+  and a gate over 126 registers along a macro edge reaches them about 86 ps
+  later than one over 16 registers in a row. With equal small groups the
+  gated branches match the free ones. Clones share the gate's enable and
+  test enable, so each register keeps the gated clock of the RTL.
+* The SRAM clock pins are taken off the clock net while the tree is built,
+  because the builder would otherwise put them on one tree with the clock
+  gates. Each SRAM then gets a buffer of its own beside its clock pin, fed
+  from the net that feeds the nearest register leaf. The macro is clocked
+  slightly ahead of its input registers, which gives its inputs their 50 ps
+  of hold.
+* The builder sizes the tree with M5's resistance and BUFx12 to BUFx24
+  buffers, in leaves of at most 24 registers within 30 um.
+* The SDC is read again once the tree is built, so that the port budgets
+  count from the built tree's mean arrival, and setup and hold are then
+  repaired at SS and FF together.
+
 
 Reset
 -----
@@ -812,8 +832,15 @@ branches of the tree have the same depth.
 The design is full scan with eight chains. A project script swaps every
 flip-flop for its SDFH twin after the floorplan, because the flow's
 scan_replace fails on ASAP7, and stitches the chains by location after global
-placement. The chains balance to within one flip-flop and start and end on
-the north edge. The RTL declares ``scan_in[7:0]`` and ``scan_out[7:0]``,
+placement. The flip-flops are split by x into eight stripes of equal count,
+and each chain runs south through its stripe's west half and north through
+its east half, in bands of four rows, so that it starts and ends on the north
+edge beside the scan pins. SDFH has only an inverting output, so every stage
+inverts. The chains balance to within one flip-flop (2,102 and 2,103), and no
+chain ends on the reset pin's register. The scan ports get buffers at the
+pins, and the tie on ``scan_out`` is replaced by the chain. The flow times ``scan_en``
+as an ordinary input, so that it is buffered as a tree and the shift paths
+get hold repair, and the sign-off modes hold it by case analysis. The RTL declares ``scan_in[7:0]`` and ``scan_out[7:0]``,
 leaves ``scan_in`` unread and ties ``scan_out`` low, and ``scan_en`` is held
 at 0 in functional mode. A scan shift simulation runs through every chain.
 The chain lengths are reported in runs/ and the README.

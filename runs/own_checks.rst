@@ -39,6 +39,44 @@ copies, outside the repository.
    * - Vector comparison (``make check-vectors``)
      - any edited line of a committed vector file
      - ``cmp`` reports the first differing byte and the target fails
+   * - Floorplan check, scan chains
+     - a placed database with one SI pin of chain 0 moved to the flip-flop's
+       own QN
+     - ``chain 0: 0 scan loads after 999 flip-flops`` and ``FAIL scan
+       chains 8 chains of 999 to 2103, 15718 of 16821 flip-flops``, exit
+       non-zero
+   * - Four-state simulation (``scripts/check_fourstate.sh``)
+     - the streamer without the reset of one output-valid stage; a vector
+       file that does not exist
+     - ``edge 10: unknown control output: m_axis_tvalid x`` and ``FAIL
+       fourstate: a control output is unknown after reset``, exit 1; ``FAIL
+       fourstate: tests/cases/nosuch.in not found``, exit 2
+   * - Layout check (``scripts/check_layout.tcl``)
+     - a database with a third of the LVT cells swapped to SLVT and
+       ``m_axis_tdata[3]`` moved north; a routed database with a 12 um M1
+       wire added; a missing database
+     - ``FAIL vt mix SLVT 36.38 % of 72256 cells (limit 28 %)`` and ``FAIL
+       output pins``; ``FAIL M1 routing 1 M1 segments beyond pin access``;
+       exit 2 on the missing file
+   * - Clock report (``scripts/clock_report.tcl``)
+     - a routed database with one flip-flop's clock pin moved onto the root
+       net; a missing SPEF
+     - ``miss: skew 86.5 ps at SS``, exit 1 with ``CHECK=strict``; ``FAIL
+       clock: no figures at SS``, exit 2
+   * - SRAM wrapper margin (``scripts/check_wrapper_margin.tcl``)
+     - the eight wrappers timed at a 350 ps clock
+     - ``FAIL wrapper: negative margin`` in seven of them, exit 1
+   * - Scan shift simulation (``scripts/scan_shift.sh``)
+     - a netlist with chain 2 cut at position 500 (its SI moved to the QN of
+       position 498)
+     - ``chain 2: 2102 flip-flops, 1165 state errors, 1551 of 2105 scan_out
+       bits wrong`` and ``FAIL scan: a chain is broken or out of order``,
+       exit 1; the other seven chains stay clean
+
+The layer-use and clock-report demonstrations ran on a small routed block of
+the flow's own examples, and the wrapper-margin one on a scratch design with
+the eight wrappers after the clock tree, because no routed database of this
+design existed yet; the clean runs on this design are in the route records.
 
 Not yet demonstrated: the constellation check (``python3 -m model.check_model``)
 is coarse. A sign error of the frequency inside the loop still passes it,

@@ -2,10 +2,13 @@ include = "signoff/carrier_recovery.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/carrier_recovery/base/1_synth.v"
-odb = "build/flow/results/carrier_recovery/base/6_final.odb"
-gds = "build/flow/results/carrier_recovery/base/6_final.gds"
+synth = "$work/results/carrier_recovery/base/1_synth.v"
+odb = "$work/results/carrier_recovery/base/6_final.odb"
+gds = "$work/results/carrier_recovery/base/6_final.gds"
 
 [[mode]]
 name = "func"
