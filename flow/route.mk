@@ -3,6 +3,10 @@ include flow/cts.mk
 # clock nets on M5 to M7 and signal nets on M2 to M7; the platform's global-route adjustment of 0.25 stays
 export MIN_CLK_ROUTING_LAYER = M5
 
+# hold is repaired once the tree is built; repair on global-route parasitics took 45 minutes and
+# stalled on scan links (runs/route-1.rst), so what is left goes to an ECO on the routed database
+export SKIP_INCREMENTAL_REPAIR = 1
+
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
