@@ -78,3 +78,63 @@ the clock tree.
      - 
      - 
      - own_checks.rst
+   * - place-2
+     - 674e185
+     - detailed placement with the scan chains stitched
+     - -38 (one combiner path)
+     - -41
+     - not judged
+     - not routed
+     - not run
+     - 43,782 (414.72 x 105.57)
+     - route-1.rst
+   * - cts-explore-2
+     - scratch, on place-2
+     - clock tree variants, placement estimate
+     -
+     -
+     -
+     -
+     -
+     -
+     - cts-explore-2.rst
+   * - route-1
+     - e5b3dca, clock hooks of variant D
+     - global route; stopped in hold repair
+     - 0 after the tree
+     -
+     - -31.3 (TNS -3,300)
+     - 0
+     - not run
+     - 43,782
+     - route-1.rst
+   * - route-2
+     - f16f105
+     - global route; stopped in hold repair
+     - +0.07 after the tree
+     -
+     - -22.3 (TNS -3,324)
+     - 0
+     - not run
+     - 43,782
+     - route-2.rst
+   * - route-3
+     - 0268051, tree of f16f105
+     - detailed route, running at this commit
+     - +0.07 after the tree
+     -
+     - -30.5 after the tree (TNS -9,711)
+     - 0
+     - running
+     - 43,782
+     - route-3.rst
+   * - review cases
+     - 8ebeaeb, dcb8723
+     - bench run review and schedule model
+     -
+     -
+     -
+     -
+     -
+     -
+     - review-cases.rst

@@ -6,6 +6,12 @@ of commit e5b3dca except for the clock hooks, which were those of variant D in
 cts-explore-2 (the builder's own gate tree, each SRAM on a buffer fed from
 its wrapper's write-data gate). Those hooks were not committed. 8 threads.
 
+Its placement (place-2, commit 674e185) is the one that all three route runs
+start from: the chains stitched after global placement and ``scan_en``
+buffered as a tree. Placed timing at SS with ideal clocks gave WNS -38.2 ps
+and TNS -40.7 ps, on one path from the forward loop's ``out_theta`` into the
+combiner's ``diff_a``, which the repair after the tree met.
+
 Clock tree and repair
 ---------------------
 

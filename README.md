@@ -11,36 +11,47 @@ order with their ring index and frame tags. It runs on one clock, `clk_core` at
 QPSK, 8PSK, 16APSK and 32APSK, and holds eight 256x128 SRAM macros (six segment
 buffers, two phase-track rings).
 
-![placed layout](runs/place.png)
+![routed layout](runs/route.png)
 
-The picture is the placed design (run `place-1`, commit given in the table
-below): the eight macros stand in pairs facing their wrapper channels, with the
-framer, estimator, table, recursions and streamer in the central region.
+The picture is the routed design of run `route-3` (power straps hidden): the
+eight macros stand in pairs facing their wrapper channels, with the framer,
+estimator, table, recursions and streamer in the central region.
 
 ## Status
 
-The design is **not signed off**. It has been taken through placement; clock
-tree, routing, GDS and the full sign-off run have not been run yet. The RTL is
-not frozen. Figures below come from commit b3b4d97 (bench, placement, early sign-off), the mutant figures from commit 614bdd1 and coverage from commit ce88ac6.
+The design is **not signed off**. This session's layout work took it through scan stitching,
+the clock tree and global routing. Detailed routing of run `route-3` was still
+running when these figures were taken, so there is no routed GDS yet, no
+routed timing, and the full sign-off run and the own scripts that need the
+final layout have not been run. Figures come from commit 0268051 unless the
+table names another (CI on a clean clone of 0268051: `make ci` passed in
+1,608 s).
 
-| Target (the specification's) | Limit | Measured | Run |
+**RTL freeze.** The RTL is frozen at commit d508c34, the last commit that
+changed `rtl/`. The outline frozen with it is 414.72 x 105.57 um. A later RTL
+change needs a reason from a report, a review or a failing test.
+
+| Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bit-exact against the reference model, four constellations and frame-by-frame changes | every beat | 11 of 11 bench runs pass | `signoff run --only lock,design,bench` |
-| Throughput | at least 550 Msymbol/s | 550.0 (103,950 symbols in 207,900 cycles) | bench run `workload` |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (seven survivors listed in runs/mutants.rst) | `signoff run --only mutants`, commits 614bdd1 and ce88ac6 |
-| Coverage of the RTL by the bench | 90 % of lines and of branches | 98.4 % of lines, 97.8 % of branches | `signoff run --only coverage` |
-| Cell count | about 50,000 (an estimate) | 73,850 at synthesis, 72,272 placed (TABLE_ENTRIES = 16) | runs/table_entries.rst |
-| Outline | 4:1, long edges north and south | 414.72 x 105.57 um (3.93:1) | `place-1` |
-| Utilization at start | 54 % | 54.01 % (54.20 % placed) | `place-1`, scripts/check_floorplan.tcl |
-| Setup at SS with 5 % OCV, 27 ps uncertainty, scan flip-flops | WNS within 5 % of the period at placement | WNS 0, TNS 0 (worst slack +9 ps, ideal clocks) | `place-1` |
-| Pins | inputs north, outputs south, each output I/Q bit opposite its input bit, clock and scan north | met, 20 of 20 I/Q bits opposite | scripts/check_floorplan.tcl |
-| Layers | M1 to M7 signals, M8 and M9 power | met at placement | scripts/check_floorplan.tcl |
-| Constraints and taps before routing | `signoff run --early` | SIGNOFF PARTIAL (the best an early run gives), no failure | `early` |
-| Clock tree: insertion delay 350 ps, skew 80 ps | | not built yet | open |
-| Hold at SS and FF, routed timing | | not run yet | open |
-| Static IR drop | at most 2 % per rail | not run yet | open |
-| Vt mix | SLVT at most 28 % of cells | 4.6 % of placed cells (estimate before the tree) | `place-1` |
-| Liberty models within 5 ps of the routed block | | not built yet | open |
+| Bit-exact against the reference model, four constellations and frame-by-frame changes | every beat | 12 of 12 bench runs pass | `make function` (CI), 0268051 |
+| Throughput | at least 550 Msymbol/s | 550.0 (103,950 symbols in 207,900 cycles) | bench run `workload`, 0268051 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (seven survivors in runs/mutants.rst) | `make function` (CI), 0268051 |
+| Coverage of the RTL by the bench | 90 % of lines and of branches | 98.4 % of lines, 97.8 % of branches | `make function` (CI), 0268051 |
+| No control output unknown after reset (four-state) | none | none in 3 x 9,806 cycles | `make own-fourstate`, 0268051 |
+| Cell count | about 50,000 (an estimate) | 73,850 at synthesis (TABLE_ENTRIES = 16); 89,190 after the tree and its hold repair, taps and macros left out | runs/table_entries.rst; route-3 |
+| Outline | 4:1, long edges north and south | 414.72 x 105.57 um (3.93:1), frozen | place-2, 674e185 |
+| Utilization | 54 % at start | 54.01 % at start, 54.35 % placed, 59 % after the tree and hold repair | place-2; route-3 |
+| Scan | eight chains, balanced, ending on the north edge | 8 chains of 2,102 and 2,103 flip-flops, traced from scan_in to scan_out | `make check-floorplan`, place-2; scan shift simulation passed on the placed netlist |
+| Pins | inputs north, outputs south, each output I/Q bit opposite its input bit, clock at the centre of the north edge | met, 20 of 20 I/Q bits opposite, clock pin 0.016 um from the centre | `make check-floorplan`, place-2 |
+| Constraints and taps before routing | `signoff run --early` | SIGNOFF PARTIAL (the best an early run gives), no failure | `make early` (CI), 0268051 |
+| Clock insertion delay at SS, TT, FF | at most 350 ps | 373, 290, 242 ps (estimate after the tree, placement parasitics) | route-3 tree, runs/cts-explore-2.rst |
+| Clock skew at SS, TT, FF | at most 80 ps | 59, 44, 36 ps over the 16,821 flip-flops (same estimate) | route-3 tree |
+| Setup at SS after the tree | no negative slack | +0.07 ps worst after repair (placement parasitics) | route-2 tree, the tree of route-3 |
+| Hold at SS and FF after the tree | no negative slack | -30.5 ps worst, TNS -9,711 ps, on scan links, after 13,179 hold buffers | route-3 tree (runs/route-2.rst) |
+| Global routing | no overflow | 0 overflow, 22.64 % of resources, 844,326 um of wire | route-3 |
+| Routed timing, DRC, LVS, antennas, static IR drop, power | the specification's limits | not run yet | open |
+| Vt mix | SLVT at most 28 % of cells | 4.5 % of placed cells (estimate before the tree) | `scripts/check_layout.tcl` on place-2 |
+| SRAM read against the planned 316 ps (R9) | margin not negative | +434 ps slack at placement, typical-only view (estimate) | place-1 |
 
 Figures that rest on the fakeram macros' typical-only timing view are
 estimates. The workload offers exactly 0.5 data symbols per cycle, so its
@@ -64,42 +75,67 @@ constellation check, schedule model), regenerates the vectors and compares
 them with the committed ones (`make check-vectors`), runs
 `signoff run signoff/carrier_recovery.toml --only lock,design,bench,coverage,mutants`
 (`make function`, on four cores beside the flow), the flow through placement
-with its checks (`make place`),
-the floorplan and scan check (`make check-floorplan`) and
+with its checks (`make place`), the floorplan and scan check
+(`make check-floorplan`, which also traces the eight chains) and
 `signoff run --early` on the placed database (`make early`).
 
-Other targets: `make synth`, `make floorplan`, `make vectors` (writes
-tests/cases from the model), `make picture` (the placement picture). Build
-output goes to `build/`.
+`make signoff` rebuilds everything from a clean checkout to GDS (`make final`:
+synthesis, floorplan, placement with scan stitching, clock tree, routing,
+fill, GDS), runs the whole `signoff run signoff/carrier_recovery.toml` in both
+modes at every corner, and then the project's own scripts (`make own-checks`):
+
+| Script | Checks |
+|---|---|
+| `scripts/check_fourstate.sh` | four-state (Icarus) simulation: no control output unknown after reset |
+| `scripts/check_layout.tcl`, `scripts/check_floorplan.tcl` | Vt mix (SLVT at most 28 % of cells), utilization, pin sides and order with each output I/Q bit opposite its input bit, M1 use, macro placement, scan chains |
+| `scripts/clock_report.tcl` | clock insertion delay and skew at SS, TT and FF from the routed, extracted design, against 350 ps and 80 ps |
+| `scripts/check_wrapper_margin.tcl` | margin of the SRAM wrapper read paths against the planned 316 ps macro read |
+| `scripts/scan_shift.sh` | scan shift simulation of the final netlist through every chain, failing on a broken or misordered chain |
+
+Each was seen to fail on a bad input (runs/own_checks.rst), and each fails
+when it cannot run. Other targets: `make synth`, `make floorplan`, `make cts`,
+`make route`, `make vectors` (writes tests/cases from the model),
+`make picture` and `make picture-route`. Build output goes to `build/`.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | rtl/ | hand-written Verilog, one module per file; top `carrier_recovery` |
-| tb/ | the self-checking bench, `carrier_recovery_tb` |
+| tb/ | the self-checking bench `carrier_recovery_tb`, and the four-state bench with its cell models |
 | model/ | bit-exact reference model, DVB-S2 stimulus generator, schedule model |
 | tests/cases/ | bench vectors written by `model/make_cases.py` |
-| constraints/ | SDC for the modes `func` (909 ps) and `shift` (10 ns) |
-| flow/ | synthesis, outline, pins, macros, scan swap, power grid and placement settings and scripts |
-| scripts/ | the floorplan check and helpers |
+| constraints/ | SDC for the modes `func` (909 ps) and `shift` (10 ns), and the flow's SDC |
+| flow/ | synthesis, outline, pins, macros, scan, power grid, placement, clock tree and routing settings and scripts |
+| scripts/ | the project's own checks |
 | signoff/ | sign-off configuration and the specification's locked limits |
 | doc/ | specification, interface, review table, integration notes |
 | runs/ | run table and run records |
 
 ## Open items
 
-- Clock tree, routing, GDS and the full sign-off in both modes are not done.
-  An exploratory run of the flow's stock tree (runs/cts-explore-1.rst) put the
-  clock gates on the SRAMs' tree and reached 570 ps of insertion delay and
-  399 ps of skew, so the tree needs the designed trunk.
-- `scan_en` is one unbuffered net of 16,908 pins until it gets a tree.
-- About 10 % of each memory wrapper's cells are placed in the central region
-  rather than in their channel (runs/place-1.rst); timing still meets.
+- No routed GDS and no full sign-off run yet. Detailed routing of route-3
+  was running at this commit; `make signoff` then runs `signoff run` in both
+  modes at every corner and the own scripts on the final layout.
+- Hold: after the tree, 11,921 endpoints missed hold and 13,179 hold buffers
+  left -30.5 ps on scan links. A chain link has no logic between one
+  flip-flop's QN and the next one's SI, and the chains are stitched by
+  location, so a link between a gated and a free register carries their
+  whole skew. Hold repair on global-route parasitics stalled twice (route-1
+  at -31 ps, route-2 at -22 ps), so it is skipped and the rest is left to an
+  ECO on the routed database, which does not exist yet. Ordering each chain
+  by clock branch as well as by location would remove most of these links.
+- Clock insertion delay is 373 ps at SS in the estimate after the tree,
+  23 ps over the 350 ps limit; skew is within 80 ps at every corner. Both
+  still need the routed, extracted figures (`scripts/clock_report.tcl`).
 - The cell count is about 48 % above the specification's estimate at the
-  smallest table; see runs/table_entries.rst.
+  smallest table (runs/table_entries.rst), and the hold buffers add 13,000.
 - Seven mutants survive (runs/mutants.rst).
-- Scan chains are not stitched yet: every flip-flop is a scan flip-flop, and
-  the scan ports are declared, with `scan_out` tied low.
+- The phase-track ring's write interlock never binds in any bench run or in
+  the schedule model: with it tied open every bench run still passes, and the
+  two forward slots never read one ring at once, so the second reader's
+  compare is not exercised (runs/review-cases.rst).
+- About 10 % of each memory wrapper's cells are placed in the central region
+  rather than in their channel (runs/place-1.rst).
 - The specification's locked `cells = 100000` is twice the requirement's
   estimate of 50,000; the size figure is judged against 50,000 here.
