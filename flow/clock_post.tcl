@@ -40,6 +40,76 @@ foreach name $::sram_clocks {
 detailed_placement
 global_connect
 
+# the next scan input along a chain, through any buffers that repair put on the way
+proc scan_next {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found $bterm
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found $iterm
+            } elseif {[regexp {^(BUF|HB)} $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    if {[llength $found] != 1} {
+        error "a scan link from [$net getName] reaches [llength $found] scan inputs"
+    }
+    return [lindex $found 0]
+}
+# the chains were stitched by location before the tree existed, so a link often joins registers on
+# different clock nets and carries their skew with no logic to absorb it. Each chain is reordered so
+# that the registers of one clock net follow each other, in the order in which the nets first appear
+# along the chain; at FF this left 432 scan inputs short of hold instead of 3,323.
+set map [open $::env(RESULTS_DIR)/scan_chains.txt w]
+for {set chain 0} {$chain < 8} {incr chain} {
+    set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set nets {}
+    set members {}
+    set next [scan_next $head]
+    while {[$next getName] ne "scan_out\[$chain\]"} {
+        set flop [$next getInst]
+        set clock [[[$flop findITerm CLK] getNet] getName]
+        if {![dict exists $members $clock]} {
+            lappend nets $clock
+        }
+        dict lappend members $clock $flop
+        set next [scan_next [[$flop findITerm QN] getNet]]
+    }
+
+    # the port side stays as it was; only the links between flip-flops and the tail move
+    set previous [[scan_next $head] getNet]
+    set position 0
+    foreach clock $nets {
+        foreach flop [dict get $members $clock] {
+            set si [$flop findITerm SI]
+            $si disconnect
+            $si connect $previous
+            set previous [[$flop findITerm QN] getNet]
+            puts $map "$chain $position [$flop getName]"
+            incr position
+        }
+    }
+    set output_buffer [[[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput] getInst]
+    set input [$output_buffer findITerm A]
+    $input disconnect
+    $input connect $previous
+    puts "scan chain $chain: $position flip-flops on [llength $nets] clock nets"
+}
+close $map
+
 # port budgets now count from the built tree's mean arrival
 estimate_parasitics -placement
 set ::clock_tree_built 1

@@ -128,6 +128,16 @@ the clock tree.
      - running
      - 43,782
      - route-3.rst
+   * - cts-4
+     - the commit of cts-4.rst
+     - clock tree and repair, chains reordered by clock net
+     - +0.42 after the tree
+     -
+     - +15.0 after the tree (TNS 0)
+     - not routed
+     - not run
+     - 43,782
+     - cts-4.rst
    * - review cases
      - 8ebeaeb, dcb8723
      - bench run review and schedule model
