@@ -11,7 +11,7 @@ MODEL_SOURCES := $(sort $(wildcard model/*.py))
 RTL_SOURCES := $(sort $(wildcard rtl/*.v))
 CASES := qpsk psk8 apsk16 apsk32 mixed workload config flush overflow errors reset review
 
-.PHONY: all ci ci-function ci-flow vectors check-vectors model-check bench function early picture picture-route signoff clean FORCE
+.PHONY: all ci ci-function ci-flow vectors check-vectors model-check bench function early picture picture-cts picture-route signoff clean FORCE
 
 all: place
 
@@ -60,6 +60,10 @@ signoff: $(FINAL_ODB) $(FINAL_GDS)
 # the placement picture that the README shows
 picture: $(PLACED_ODB)
 	PICTURE_ODB=$(PLACED_ODB) PICTURE_PNG=runs/place.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+# the layout after the clock tree
+picture-cts: $(flow_results)/4_cts.odb
+	PICTURE_ODB=$< PICTURE_PNG=runs/cts.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 # the routed layout, signal and clock wires shown, power straps hidden
 picture-route: $(FINAL_ODB)

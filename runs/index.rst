@@ -120,16 +120,16 @@ the clock tree.
      - route-2.rst
    * - route-3
      - 0268051, tree of f16f105
-     - detailed route, running at this commit
+     - detailed route; stopped after its first pass
      - +0.07 after the tree
      -
      - -30.5 after the tree (TNS -9,711)
      - 0
-     - running
+     - 30,294 after the first pass
      - 43,782
      - route-3.rst
    * - cts-4
-     - the commit of cts-4.rst
+     - 9b43859
      - clock tree and repair, chains reordered by clock net
      - +0.42 after the tree
      -

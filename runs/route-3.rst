@@ -55,7 +55,19 @@ Global route
 Detailed route
 --------------
 
-Detailed routing repeats pin access (12 minutes) and then ran its first pass
-at about 1.5 % of the design a minute, with 12,024 violations at 60 % of the
-first pass after 33 minutes and 27 GB of memory. It had not finished at the
-commit that records this.
+Detailed routing repeated pin access (12 minutes) and then took 79 minutes
+for its first pass, at 27 to 31 GB of memory::
+
+    Completing 60% with 12024 violations.
+    Completing 90% with 15739 violations.
+    [INFO DRT-0199]   Number of violations = 30294.
+    [INFO DRT-0267] cpu time = 10:15:31, elapsed time = 01:18:57, memory = 30393.68 (MB), peak = 31611.80 (MB)
+
+The run was stopped at the start of the second pass, because it could not
+finish before this commit and cts-4 had since given a tree that meets hold.
+The pass ran at a steady rate to 60 % and then slowed, spending 30 minutes
+on its last 30 %. Which region that was has not been read from the router's
+reports. Global routing had no overflow at 22.6 % use, so the time goes into
+the pass's local repair. The next routing run starts from cts-4, whose 5,300
+fewer hold buffers leave more room; a lower placement density is the next
+lever if the pass stays this slow, and has not been tried.

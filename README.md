@@ -11,19 +11,23 @@ order with their ring index and frame tags. It runs on one clock, `clk_core` at
 QPSK, 8PSK, 16APSK and 32APSK, and holds eight 256x128 SRAM macros (six segment
 buffers, two phase-track rings).
 
-![routed layout](runs/route.png)
+![layout after the clock tree](runs/cts.png)
 
-The picture is the routed design of run `route-3` (power straps hidden): the
-eight macros stand in pairs facing their wrapper channels, with the framer,
-estimator, table, recursions and streamer in the central region.
+The picture is the placed design after the clock tree and its repair (run
+`cts-4`, `make picture-cts`): the eight macros stand in pairs facing their
+wrapper channels, with the framer, estimator, table, recursions and streamer
+in the central region.
 
 ## Status
 
-The design is **not signed off**. This session's layout work took it through scan stitching,
-the clock tree and global routing. Detailed routing of run `route-3` was still
-running when these figures were taken, so there is no routed GDS yet, no
-routed timing, and the full sign-off run and the own scripts that need the
-final layout have not been run. Figures come from commit 0268051 unless the
+The design is **not signed off**. The layout has been taken through scan stitching, the
+clock tree and global routing. At commit 9b43859 the clock stage meets setup
+and hold after repair (run cts-4, placement parasitics). That database has
+not been routed. Route-3, which carried the earlier tree with 30 ps of
+hold missing on scan links, was stopped after the first pass of detailed
+routing (79 minutes, 30,294 violations), so there is no routed GDS, no routed
+timing and no full sign-off run yet, and the own scripts that need the final layout
+have not run on this design. Figures come from commit 0268051 unless the
 table names another (CI on a clean clone of 0268051: `make ci` passed in
 1,608 s).
 
@@ -38,16 +42,16 @@ change needs a reason from a report, a review or a failing test.
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (seven survivors in runs/mutants.rst) | `make function` (CI), 0268051 |
 | Coverage of the RTL by the bench | 90 % of lines and of branches | 98.4 % of lines, 97.8 % of branches | `make function` (CI), 0268051 |
 | No control output unknown after reset (four-state) | none | none in 3 x 9,806 cycles | `make own-fourstate`, 0268051 |
-| Cell count | about 50,000 (an estimate) | 73,850 at synthesis (TABLE_ENTRIES = 16); 89,190 after the tree and its hold repair, taps and macros left out | runs/table_entries.rst; route-3 |
+| Cell count | about 50,000 (an estimate) | 73,850 at synthesis (TABLE_ENTRIES = 16); 83,889 after the tree and its hold repair, taps and macros left out | runs/table_entries.rst; cts-4, 9b43859 |
 | Outline | 4:1, long edges north and south | 414.72 x 105.57 um (3.93:1), frozen | place-2, 674e185 |
-| Utilization | 54 % at start | 54.01 % at start, 54.35 % placed, 59 % after the tree and hold repair | place-2; route-3 |
-| Scan | eight chains, balanced, ending on the north edge | 8 chains of 2,102 and 2,103 flip-flops, traced from scan_in to scan_out | `make check-floorplan`, place-2; scan shift simulation passed on the placed netlist |
+| Utilization | 54 % at start | 54.01 % at start, 54.35 % placed, 58.38 % after the tree and its hold repair | place-2; cts-4, 9b43859 |
+| Scan | eight chains, balanced, ending on the north edge | 8 chains of 2,102 and 2,103 flip-flops, traced from scan_in to scan_out, placed and after the tree | `make check-floorplan` on place-2 and cts-4; scan shift simulation passed on place-2 |
 | Pins | inputs north, outputs south, each output I/Q bit opposite its input bit, clock at the centre of the north edge | met, 20 of 20 I/Q bits opposite, clock pin 0.016 um from the centre | `make check-floorplan`, place-2 |
 | Constraints and taps before routing | `signoff run --early` | SIGNOFF PARTIAL (the best an early run gives), no failure | `make early` (CI), 0268051 |
-| Clock insertion delay at SS, TT, FF | at most 350 ps | 373, 290, 242 ps (estimate after the tree, placement parasitics) | route-3 tree, runs/cts-explore-2.rst |
-| Clock skew at SS, TT, FF | at most 80 ps | 59, 44, 36 ps over the 16,821 flip-flops (same estimate) | route-3 tree |
-| Setup at SS after the tree | no negative slack | +0.07 ps worst after repair (placement parasitics) | route-2 tree, the tree of route-3 |
-| Hold at SS and FF after the tree | no negative slack | -30.5 ps worst, TNS -9,711 ps, on scan links, after 13,179 hold buffers | route-3 tree (runs/route-2.rst) |
+| Clock insertion delay at SS, TT, FF | at most 350 ps | 373, 290, 242 ps (estimate after the tree, placement parasitics) | cts-4 and route-3 (one tree), runs/route-3.rst |
+| Clock skew at SS, TT, FF | at most 80 ps | 59, 44, 36 ps over the 16,821 flip-flops (same estimate) | cts-4 and route-3 |
+| Setup at SS after the tree | no negative slack | +0.42 ps worst after repair (placement parasitics) | cts-4, 9b43859 |
+| Hold at SS and FF after the tree | no negative slack | +15.0 ps worst (the repair margin) after 7,866 hold buffers, chains reordered by clock net | cts-4, 9b43859 |
 | Global routing | no overflow | 0 overflow, 22.64 % of resources, 844,326 um of wire | route-3 |
 | Routed timing, DRC, LVS, antennas, static IR drop, power | the specification's limits | not run yet | open |
 | Vt mix | SLVT at most 28 % of cells | 4.5 % of placed cells (estimate before the tree) | `scripts/check_layout.tcl` on place-2 |
@@ -95,7 +99,7 @@ modes at every corner, and then the project's own scripts (`make own-checks`):
 Each was seen to fail on a bad input (runs/own_checks.rst), and each fails
 when it cannot run. Other targets: `make synth`, `make floorplan`, `make cts`,
 `make route`, `make vectors` (writes tests/cases from the model),
-`make picture` and `make picture-route`. Build output goes to `build/`.
+`make picture`, `make picture-cts` and `make picture-route`. Build output goes to `build/`.
 
 ## Layout of the repository
 
@@ -115,21 +119,23 @@ when it cannot run. Other targets: `make synth`, `make floorplan`, `make cts`,
 ## Open items
 
 - No routed GDS and no full sign-off run yet. Detailed routing of route-3
-  was running at this commit; `make signoff` then runs `signoff run` in both
-  modes at every corner and the own scripts on the final layout.
-- Hold: after the tree, 11,921 endpoints missed hold and 13,179 hold buffers
-  left -30.5 ps on scan links. A chain link has no logic between one
-  flip-flop's QN and the next one's SI, and the chains are stitched by
-  location, so a link between a gated and a free register carries their
-  whole skew. Hold repair on global-route parasitics stalled twice (route-1
-  at -31 ps, route-2 at -22 ps), so it is skipped and the rest is left to an
-  ECO on the routed database, which does not exist yet. Ordering each chain
-  by clock branch as well as by location would remove most of these links.
+  (the tree before cts-4) took 79 minutes for its first pass and left 30,294
+  violations; it was stopped there (runs/route-3.rst). `make signoff` runs
+  `signoff run` in both modes at every corner and then the own scripts on
+  the final layout.
+- Hold: chains stitched by location put links between gated and free
+  registers, which carry the whole skew with no logic between (route-1 and
+  route-2 stalled at -31 and -22 ps in global-route repair, runs/route-1.rst
+  and runs/route-2.rst). Reordering each chain by clock net after the tree
+  (cts-4) meets hold after the tree; routed hold is not known yet, and hold
+  repair on global-route parasitics is skipped, so any routed miss goes to an
+  ECO stage that has not been written.
 - Clock insertion delay is 373 ps at SS in the estimate after the tree,
   23 ps over the 350 ps limit; skew is within 80 ps at every corner. Both
   still need the routed, extracted figures (`scripts/clock_report.tcl`).
 - The cell count is about 48 % above the specification's estimate at the
-  smallest table (runs/table_entries.rst), and the hold buffers add 13,000.
+  smallest table (runs/table_entries.rst), and the tree, the gate copies and
+  the hold buffers bring it to 83,889 (cts-4).
 - Seven mutants survive (runs/mutants.rst).
 - The phase-track ring's write interlock never binds in any bench run or in
   the schedule model: with it tied open every bench run still passes, and the
