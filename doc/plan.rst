@@ -793,9 +793,14 @@ The tree is built in the layout as follows.
   of hold.
 * The builder sizes the tree with M5's resistance and BUFx12 to BUFx24
   buffers, in leaves of at most 24 registers within 30 um.
+* Each scan chain is reordered once the tree is built, so that the
+  registers of one clock net follow each other (section Scan and clock
+  gating).
 * The SDC is read again once the tree is built, so that the port budgets
   count from the built tree's mean arrival, and setup and hold are then
   repaired at SS and FF together.
+* Global routing takes the clock nets on M5 to M7 and keeps more of M2 and
+  M3 free than of the layers above.
 
 
 Reset
@@ -837,7 +842,12 @@ and each chain runs south through its stripe's west half and north through
 its east half, in bands of four rows, so that it starts and ends on the north
 edge beside the scan pins. SDFH has only an inverting output, so every stage
 inverts. The chains balance to within one flip-flop (2,102 and 2,103), and no
-chain ends on the reset pin's register. The scan ports get buffers at the
+chain ends on the reset pin's register. A chain link has no logic between
+one flip-flop's QN and the next one's SI, so a link between registers on
+different clock nets carries their whole skew into a hold check. Once the
+tree is built, each chain is therefore stitched again with the registers of
+one clock net next to each other, in the order in which the nets first
+appear along it, which keeps the chain's course and its ends. The scan ports get buffers at the
 pins, and the tie on ``scan_out`` is replaced by the chain. The flow times ``scan_en``
 as an ordinary input, so that it is buffered as a tree and the shift paths
 get hold repair, and the sign-off modes hold it by case analysis. The RTL declares ``scan_in[7:0]`` and ``scan_out[7:0]``,

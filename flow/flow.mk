@@ -33,7 +33,7 @@ flow_place_inputs = $(flow_results)/2_floorplan.odb flow/place.mk flow/scan_stit
 	flow/checks.tcl
 flow_cts_inputs = $(PLACED_ODB) flow/cts.mk flow/clock_pre.tcl flow/clock_post.tcl \
 	constraints/carrier_recovery_flow.sdc constraints/carrier_recovery_func.sdc
-flow_route_inputs = $(flow_results)/4_cts.odb flow/route.mk
+flow_route_inputs = $(flow_results)/4_cts.odb flow/route.mk flow/global_route_pre.tcl
 flow_final_inputs = $(ROUTED_ODB) flow/final_pre.tcl
 
 define flow_hash

@@ -1,7 +1,8 @@
 include flow/cts.mk
 
-# clock nets on M5 to M7 and signal nets on M2 to M7; the platform's global-route adjustment of 0.25 stays
+# clock nets on M5 to M7 and signal nets on M2 to M7, with more room kept on M2 and M3
 export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
 
 # hold is repaired once the tree is built; repair on global-route parasitics took 45 minutes and
 # stalled on scan links (runs/route-1.rst), so what is left goes to an ECO on the routed database

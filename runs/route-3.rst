@@ -65,9 +65,21 @@ for its first pass, at 27 to 31 GB of memory::
 
 The run was stopped at the start of the second pass, because it could not
 finish before this commit and cts-4 had since given a tree that meets hold.
-The pass ran at a steady rate to 60 % and then slowed, spending 30 minutes
-on its last 30 %. Which region that was has not been read from the router's
-reports. Global routing had no overflow at 22.6 % use, so the time goes into
-the pass's local repair. The next routing run starts from cts-4, whose 5,300
-fewer hold buffers leave more room; a lower placement density is the next
-lever if the pass stays this slow, and has not been tried.
+The violations lie on the lower layers, while M5 and M7 carry 5 % of the
+wire::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short                0      1   2914    122    581     20    532     12     63      0    130     47     92
+    eolKeepOut           0      0   7455      0    782      0    757      0     63      0     28      0     58
+    Recheck             31      0   6197      0   3795      0    761      0    155      0     53      0     20
+    Total wire length on LAYER M2 = 163524 um.
+    Total wire length on LAYER M5 = 29589 um.
+    Total wire length on LAYER M7 = 2789 um.
+
+About 22,000 of the 30,294 violations are on M2 and M3. The global router had
+the platform's flat adjustment of 0.25 on every layer and filled M2 and M3
+first. The clock layers of ``flow/route.mk`` did not reach global routing
+either: the platform sets the routing layers once, in the floorplan stage,
+with its own clock layers (M4 up). ``flow/global_route_pre.tcl`` now sets the
+clock layers to M5 to M7 ahead of global routing and keeps more of M2 (0.5)
+and M3 (0.4) free, against 0.2 above, so that wire moves up.
