@@ -54,3 +54,55 @@ Setup and hold both meet after the tree, at placement parasitics. The
 floorplan check traced all eight chains on the result (2,102 and 2,103
 flip-flops, each from ``scan_in`` to ``scan_out``). The tree itself is that
 of route-3, with the same arrival figures. This database has not been routed.
+
+Global route with the new layer settings
+----------------------------------------
+
+The cts-4 database was then taken through global routing with
+``flow/global_route_pre.tcl`` (commit 8fb01f9): clock nets on M5 to M7, 0.5
+of M2 and 0.4 of M3 kept free, 0.2 above. No overflow. Demand by layer
+against route-3, whose global routing had the platform's flat 0.25 (the two
+trees differ in their hold buffers, so this is no clean comparison):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - route-3 demand
+     - cts-4 demand
+     - cts-4 use of its resources
+   * - M2
+     - 328,765
+     - 278,340
+     - 52.65 %
+   * - M3
+     - 256,073
+     - 296,945
+     - 34.69 %
+   * - M4
+     - 317,791
+     - 403,820
+     - 46.34 %
+   * - M5
+     - 57,347
+     - 111,127
+     - 11.63 %
+   * - M6
+     - 234,790
+     - 218,145
+     - 24.45 %
+   * - M7
+     - 5,293
+     - 8,674
+     - 0.94 %
+   * - total
+     - 1,199,897 (844,326 um)
+     - 1,317,051 (941,199 um)
+     - 26.22 %
+
+M2 carries 15 % less and M4 and M5 take the difference, at 11 % more wire.
+M7 stays almost empty in both, which the adjustments do not change; why the
+router leaves it unused (the M8 and M9 strap vias that cross it, or its
+layer assignment) has not been found. Whether the shift helps detailed
+routing has not been measured: the session ended before a detailed route of
+this database.

@@ -130,11 +130,12 @@ the clock tree.
      - route-3.rst
    * - cts-4
      - 9b43859
-     - clock tree and repair, chains reordered by clock net
+     - clock tree and repair, chains reordered by clock net; global route
+       with the layer settings of 8fb01f9
      - +0.42 after the tree
      -
      - +15.0 after the tree (TNS 0)
-     - not routed
+     - 0
      - not run
      - 43,782
      - cts-4.rst

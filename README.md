@@ -120,9 +120,11 @@ when it cannot run. Other targets: `make synth`, `make floorplan`, `make cts`,
 
 - No routed GDS and no full sign-off run yet. Detailed routing of route-3
   (the tree before cts-4) took 79 minutes for its first pass and left 30,294
-  violations; it was stopped there (runs/route-3.rst). `make signoff` runs
-  `signoff run` in both modes at every corner and then the own scripts on
-  the final layout.
+  violations, about 22,000 of them on M2 and M3; it was stopped there
+  (runs/route-3.rst). Global routing now keeps more of M2 and M3 free and
+  takes the clock nets on M5 to M7 (flow/global_route_pre.tcl). `make
+  signoff` runs `signoff run` in both modes at every corner and then the own
+  scripts on the final layout.
 - Hold: chains stitched by location put links between gated and free
   registers, which carry the whole skew with no logic between (route-1 and
   route-2 stalled at -31 and -22 ps in global-route repair, runs/route-1.rst
