@@ -52,7 +52,11 @@ the placement of route-1 (work folder build/flow4, 8 threads)::
 
 Setup and hold both meet after the tree, at placement parasitics. The
 floorplan check traced all eight chains on the result (2,102 and 2,103
-flip-flops, each from ``scan_in`` to ``scan_out``). The tree itself is that
+flip-flops, each from ``scan_in`` to ``scan_out``), and the scan shift
+simulation passed on its netlist and new chain map::
+
+    chain 7: 2103 flip-flops, 0 state errors, 0 of 2104 scan_out bits wrong
+    pass scan: every chain shifts in order The tree itself is that
 of route-3, with the same arrival figures. This database has not been routed.
 
 Global route with the new layer settings

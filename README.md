@@ -45,7 +45,7 @@ change needs a reason from a report, a review or a failing test.
 | Cell count | about 50,000 (an estimate) | 73,850 at synthesis (TABLE_ENTRIES = 16); 83,889 after the tree and its hold repair, taps and macros left out | runs/table_entries.rst; cts-4, 9b43859 |
 | Outline | 4:1, long edges north and south | 414.72 x 105.57 um (3.93:1), frozen | place-2, 674e185 |
 | Utilization | 54 % at start | 54.01 % at start, 54.35 % placed, 58.38 % after the tree and its hold repair | place-2; cts-4, 9b43859 |
-| Scan | eight chains, balanced, ending on the north edge | 8 chains of 2,102 and 2,103 flip-flops, traced from scan_in to scan_out, placed and after the tree | `make check-floorplan` on place-2 and cts-4; scan shift simulation passed on place-2 |
+| Scan | eight chains, balanced, ending on the north edge | 8 chains of 2,102 and 2,103 flip-flops, traced from scan_in to scan_out, placed and after the tree | `make check-floorplan` on place-2 and cts-4; scan shift simulation passed on place-2 and cts-4 |
 | Pins | inputs north, outputs south, each output I/Q bit opposite its input bit, clock at the centre of the north edge | met, 20 of 20 I/Q bits opposite, clock pin 0.016 um from the centre | `make check-floorplan`, place-2 |
 | Constraints and taps before routing | `signoff run --early` | SIGNOFF PARTIAL (the best an early run gives), no failure | `make early` (CI), 0268051 |
 | Clock insertion delay at SS, TT, FF | at most 350 ps | 373, 290, 242 ps (estimate after the tree, placement parasitics) | cts-4 and route-3 (one tree), runs/route-3.rst |
