@@ -20,16 +20,16 @@ in the central region.
 
 ## Status
 
-The design is **not signed off**. The layout has been taken through scan stitching, the
-clock tree and global routing. At commit 9b43859 the clock stage meets setup
-and hold after repair (run cts-4, placement parasitics). That database has
-not been routed. Route-3, which carried the earlier tree with 30 ps of
-hold missing on scan links, was stopped after the first pass of detailed
-routing (79 minutes, 30,294 violations), so there is no routed GDS, no routed
-timing and no full sign-off run yet, and the own scripts that need the final layout
-have not run on this design. Figures come from commit 0268051 unless the
-table names another (CI on a clean clone of 0268051: `make ci` passed in
-1,608 s).
+The design is **not signed off**. The layout has been taken through scan
+stitching, the clock tree and global routing. At commit 9b43859 the clock
+stage meets setup and hold after repair (run cts-4, placement parasitics),
+and that database routes globally with no overflow; it has not been routed
+in detail. Route-3, which carried the earlier tree with 30 ps of hold
+missing on scan links, was stopped after the first pass of detailed routing
+(79 minutes, 30,294 violations). There is therefore no routed GDS, no routed
+timing and no full sign-off run yet, and the own scripts that need the final
+layout have not run on this design. Figures come from the commit that the
+table names (CI on a clean clone of 0268051: `make ci` passed in 1,608 s).
 
 **RTL freeze.** The RTL is frozen at commit d508c34, the last commit that
 changed `rtl/`. The outline frozen with it is 414.72 x 105.57 um. A later RTL
@@ -52,9 +52,9 @@ change needs a reason from a report, a review or a failing test.
 | Clock skew at SS, TT, FF | at most 80 ps | 59, 44, 36 ps over the 16,821 flip-flops (same estimate) | cts-4 and route-3 |
 | Setup at SS after the tree | no negative slack | +0.42 ps worst after repair (placement parasitics) | cts-4, 9b43859 |
 | Hold at SS and FF after the tree | no negative slack | +15.0 ps worst (the repair margin) after 7,866 hold buffers, chains reordered by clock net | cts-4, 9b43859 |
-| Global routing | no overflow | 0 overflow, 22.64 % of resources, 844,326 um of wire | route-3 |
+| Global routing | no overflow | 0 overflow: 22.64 % of resources and 844,326 um of wire (route-3); 26.22 % and 941,199 um with the layer settings of 8fb01f9 (cts-4) | route-3; cts-4, 8fb01f9 |
 | Routed timing, DRC, LVS, antennas, static IR drop, power | the specification's limits | not run yet | open |
-| Vt mix | SLVT at most 28 % of cells | 4.5 % of placed cells (estimate before the tree) | `scripts/check_layout.tcl` on place-2 |
+| Vt mix | SLVT at most 28 % of cells | 4.5 % of placed cells; 4.24 % after the tree and its repair | `scripts/check_layout.tcl` on place-2; cell count on cts-4 |
 | SRAM read against the planned 316 ps (R9) | margin not negative | +434 ps slack at placement, typical-only view (estimate) | place-1 |
 
 Figures that rest on the fakeram macros' typical-only timing view are
