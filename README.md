@@ -138,6 +138,11 @@ when it cannot run. Other targets: `make synth`, `make floorplan`, `make cts`,
 - The cell count is about 48 % above the specification's estimate at the
   smallest table (runs/table_entries.rst), and the tree, the gate copies and
   the hold buffers bring it to 83,889 (cts-4).
+- M7 carries under 1 % of the global-route demand with either layer setting,
+  and the cause has not been found (runs/cts-4.rst).
+- The clock report, the SRAM wrapper margin and the layer-use check have run
+  only on small scratch layouts (runs/own_checks.rst), not on this design,
+  which has no routed, extracted database yet.
 - Seven mutants survive (runs/mutants.rst).
 - The phase-track ring's write interlock never binds in any bench run or in
   the schedule model: with it tied open every bench run still passes, and the
