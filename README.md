@@ -29,7 +29,7 @@ missing on scan links, was stopped after the first pass of detailed routing
 (79 minutes, 30,294 violations). There is therefore no routed GDS, no routed
 timing and no full sign-off run yet, and the own scripts that need the final
 layout have not run on this design. Figures come from the commit that the
-table names (CI on a clean clone of 0268051: `make ci` passed in 1,608 s).
+table names (CI on a clean clone of afb0282, whose flow up to placement and tests are those of this commit: `make ci` passed in 1,625 s).
 
 **RTL freeze.** The RTL is frozen at commit d508c34, the last commit that
 changed `rtl/`. The outline frozen with it is 414.72 x 105.57 um. A later RTL
