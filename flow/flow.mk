@@ -34,6 +34,7 @@ flow_place_inputs = $(flow_results)/2_floorplan.odb flow/place.mk flow/scan_stit
 flow_cts_inputs = $(PLACED_ODB) flow/cts.mk flow/clock_pre.tcl flow/clock_post.tcl \
 	constraints/carrier_recovery_flow.sdc constraints/carrier_recovery_func.sdc
 flow_route_inputs = $(flow_results)/4_cts.odb flow/route.mk flow/global_route_pre.tcl
+flow_eco_inputs = $(flow_results)/5_2_route.odb flow/eco.tcl
 flow_final_inputs = $(ROUTED_ODB) flow/final_pre.tcl
 
 define flow_hash
@@ -60,6 +61,12 @@ $(flow_hashes)/cts: $(PLACED_ODB) flow-always
 $(flow_hashes)/route: $(flow_results)/4_cts.odb flow-always
 	$(call flow_hash,$(flow_route_inputs))
 
+# repair on the routed database (flow/eco.tcl) only when asked for
+ECO_REPAIR ?= 0
+
+$(flow_hashes)/eco: $(flow_results)/5_2_route.odb flow-always
+	$(call flow_hash,$(flow_eco_inputs) <(echo ECO_REPAIR=$(ECO_REPAIR)))
+
 $(flow_hashes)/final: $(ROUTED_ODB) flow-always
 	$(call flow_hash,$(flow_final_inputs))
 
@@ -82,18 +89,23 @@ $(PLACED_ODB): $(flow_hashes)/place
 $(flow_results)/4_cts.odb: $(flow_hashes)/cts
 	$(orfs_cts) do-cts
 
-$(ROUTED_ODB): $(flow_hashes)/route
-	$(orfs_route) do-route
+$(flow_results)/5_2_route.odb: $(flow_hashes)/route
+	$(orfs_route) do-5_1_grt do-5_2_route
+
+# the ECO stage also places the fill cells that the flow's own route stage would
+$(ROUTED_ODB): $(flow_hashes)/eco
+	$(orfs_route) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_REPAIR=$(ECO_REPAIR)
 
 $(FINAL_ODB) $(FINAL_GDS) &: $(flow_hashes)/final
 	$(orfs_route) do-finish do-gds
 
-.PHONY: synth floorplan place cts route final check-floorplan
+.PHONY: synth floorplan place cts route eco final check-floorplan
 synth: $(flow_results)/1_synth.v
 floorplan: $(flow_results)/2_floorplan.odb
 place: $(PLACED_ODB)
 cts: $(flow_results)/4_cts.odb
-route: $(ROUTED_ODB)
+route: $(flow_results)/5_2_route.odb
+eco: $(ROUTED_ODB)
 final: $(FINAL_ODB) $(FINAL_GDS)
 
 check-floorplan: $(PLACED_ODB)
