@@ -3,16 +3,6 @@ erase_non_stage_variables route
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
-# routed parasitics, read for each corner so that the fast corner sees its own
-proc read_routed_parasitics {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  file delete $::env(DESIGN_NAME).totCap
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
-}
-
 proc report_slack {label} {
   foreach corner $::env(CORNERS) {
     puts [format "eco %s %s setup %.2f ps hold %.2f ps" $label $corner \
@@ -20,27 +10,53 @@ proc report_slack {label} {
   }
 }
 
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+  foreach term [$net getBTerms] {
+    lappend pins [$term getName]
+  }
+  return [lsort $pins]
+}
+
+# parasitics of the routed database, written by eco_extract.tcl in a session of its own
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
+report_slack before
+
 # a hold miss is repaired to this margin in ps, for the differences from the sign-off extraction
 set hold_margin 5
 
-define_process_corner -ext_model_index 0 X
-read_routed_parasitics 5_4_eco_before
-report_slack before
-
 set setup_miss [expr {[sta::worst_slack -max] < 0}]
-set hold_miss [expr {[sta::worst_slack -min] < 0}]
-# repair on the routed database is off unless asked for, since its detailed routing left opens
-# on nets next to the new cells in a trial (DRT-0206)
+set hold_miss [expr {[sta::worst_slack -min] < $hold_margin}]
+# repair only when asked for (ECO_REPAIR=1), since it has been tried on a small block alone
 set repair [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)}]
 if { !$setup_miss && !$hold_miss } {
   puts "eco: nothing to repair"
 } elseif { !$repair } {
-  puts "eco: misses left, repair not asked for (ECO_REPAIR)"
+  puts "eco: slack below the margins, repair not asked for (ECO_REPAIR)"
 } else {
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set before [$inst getName] \
+      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+
+  # the incremental global router removes the wires of every net that the repair so much as
+  # tries, so a copy of each wire is kept for nets that come out of the repair unchanged
+  set saved [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { [$net isSpecial] || $wire eq "NULL" } {
+      continue
+    }
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    dict set saved [$net getName] [list $copy [net_pins $net]]
   }
 
   global_route -start_incremental
@@ -50,97 +66,79 @@ if { !$setup_miss && !$hold_miss } {
       -skip_buffer_removal
   }
   if { $hold_miss } {
-    repair_timing -hold -hold_margin $hold_margin \
-      -max_buffer_percent 5
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
   }
 
   # only new and resized cells move in legalization
-  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { [dict exists $before $name] \
-         && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] } {
-      if { [$inst getPlacementStatus] eq "PLACED" } {
-        $inst setPlacementStatus LOCKED
-      }
-    } else {
-      lappend changed $inst
+         && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
+         && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
     }
   }
   detailed_placement
   foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "LOCKED" && [$inst getMaster] ne "" \
-         && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isEndCap] } {
+    if { [$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] \
+         && ![[$inst getMaster] isEndCap] } {
       $inst setPlacementStatus PLACED
     }
   }
   check_placement
 
-  # wires of every net on a changed or moved cell are routed again, and so are those of its
-  # neighbours, since the router cannot mend a net that has no guide once it rips it up
-  set bin 5000
-  set bins [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
-      for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
-        dict lappend bins $bx,$by $inst
-      }
-    }
-  }
-  set halo 1000
-  set touched [dict create]
+  set changed [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { [dict exists $before $name] } {
-      lassign [dict get $before $name] master x y
-      if { $master eq [[$inst getMaster] getName] && [list $x $y] eq [$inst getLocation] } {
-        continue
-      }
-    }
-    set box [$inst getBBox]
-    set xl [expr {[$box xMin] - $halo}]
-    set yl [expr {[$box yMin] - $halo}]
-    set xh [expr {[$box xMax] + $halo}]
-    set yh [expr {[$box yMax] + $halo}]
-    dict set touched $name $inst
-    for {set bx [expr {$xl / $bin}]} {$bx <= $xh / $bin} {incr bx} {
-      for {set by [expr {$yl / $bin}]} {$by <= $yh / $bin} {incr by} {
-        if { ![dict exists $bins $bx,$by] } {
-          continue
-        }
-        foreach other [dict get $bins $bx,$by] {
-          set obox [$other getBBox]
-          if { [$obox xMax] >= $xl && [$obox xMin] <= $xh && [$obox yMax] >= $yl && [$obox yMin] <= $yh } {
-            dict set touched [$other getName] $other
-          }
-        }
-      }
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if { ![dict exists $before $name] || [dict get $before $name] ne $now } {
+      dict set changed $name $inst
     }
   }
-  set rerouted [dict create]
-  dict for {name inst} $touched {
+
+  # nets on changed cells are routed again
+  dict for {name inst} $changed {
     foreach term [$inst getITerms] {
       set net [$term getNet]
-      if { $net ne "NULL" && ![$net isSpecial] } {
-        dict set rerouted [$net getName] $net
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
       }
-    }
-  }
-  puts "eco: [llength $changed] new or resized cells, [dict size $touched] cells touched, [dict size $rerouted] nets rerouted"
-  dict for {name net} $rerouted {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
     }
   }
   global_route -end_incremental
   global_connect
 
+  set restored 0
+  dict for {name entry} $saved {
+    lassign $entry copy pins
+    set net [$block findNet $name]
+    set keep [expr {$net ne "NULL" && [$net getWire] eq "NULL" && [net_pins $net] eq $pins}]
+    if { $keep } {
+      foreach term [$net getITerms] {
+        if { [dict exists $changed [[$term getInst] getName]] } {
+          set keep 0
+          break
+        }
+      }
+    }
+    if { $keep } {
+      $copy attach $net
+      incr restored
+    } else {
+      odb::dbWire_destroy $copy
+    }
+  }
+  set unrouted 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] eq "NULL" \
+         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      incr unrouted
+    }
+  }
+  puts "eco: [dict size $changed] cells changed, $restored wires restored, $unrouted nets to route"
+
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log -verbose 1
-  read_routed_parasitics 5_4_eco_after
-  report_slack after
 }
 
 filler_placement $::env(FILL_CELLS)
@@ -151,3 +149,16 @@ if { ![design_is_routed] } {
 }
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# extraction rewrites every wire (odb::orderWires), which the detailed router then reads on the
+# wrong layers and which loses the patch metal, so it comes after the database is written
+if { $repair && ($setup_miss || $hold_miss) } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+  file delete $::env(DESIGN_NAME).totCap
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
+  }
+  report_slack after
+}

@@ -34,7 +34,7 @@ flow_place_inputs = $(flow_results)/2_floorplan.odb flow/place.mk flow/scan_stit
 flow_cts_inputs = $(PLACED_ODB) flow/cts.mk flow/clock_pre.tcl flow/clock_post.tcl \
 	constraints/carrier_recovery_flow.sdc constraints/carrier_recovery_func.sdc
 flow_route_inputs = $(flow_results)/4_cts.odb flow/route.mk flow/global_route_pre.tcl
-flow_eco_inputs = $(flow_results)/5_2_route.odb flow/eco.tcl
+flow_eco_inputs = $(flow_results)/5_2_route.odb flow/eco_extract.tcl flow/eco.tcl
 flow_final_inputs = $(ROUTED_ODB) flow/final_pre.tcl
 
 define flow_hash
@@ -92,8 +92,10 @@ $(flow_results)/4_cts.odb: $(flow_hashes)/cts
 $(flow_results)/5_2_route.odb: $(flow_hashes)/route
 	$(orfs_route) do-5_1_grt do-5_2_route
 
-# the ECO stage also places the fill cells that the flow's own route stage would
+# extraction rewrites the wires, so it runs in a session of its own ahead of the ECO, which
+# also places the fill cells that the flow's own route stage would
 $(ROUTED_ODB): $(flow_hashes)/eco
+	$(orfs_route) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(orfs_route) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_REPAIR=$(ECO_REPAIR)
 
 $(FINAL_ODB) $(FINAL_GDS) &: $(flow_hashes)/final
