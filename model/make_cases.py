@@ -105,9 +105,18 @@ def case_mixed():
     for _ in range(15):
         stream.write(12, 20, 0, into=insert(inserts, ("pilot", 0, 18)))
     frame(stream, 3, "short", leading_pilots=True, inserts=inserts)
+
+    # the last segment of a short QPSK frame arrives as one burst at the bound, and two short 32APSK
+    # frames follow. the phase-track rings are then close to full, so a backward slot that waits
+    # longer than its interlock requires overflows the segment buffers
+    inserts = {}
+    insert(inserts, 7200).append(fill())
+    frame(stream, 0, "short", inserts=inserts)
+    frame(stream, 3, "short")
+    frame(stream, 3, "short")
     terminate(stream, 3)
-    return Case("mixed", "frame by frame changes among the four constellations and table entries 3, 8 to 11",
-                stream)
+    return Case("mixed", "frame by frame changes among the four constellations and table entries 3, 8 to 11, "
+                "a burst at the bound ahead of short 32APSK frames", stream)
 
 
 # sustained workload
@@ -212,6 +221,11 @@ def case_flush():
     stream = new_stream(8, 0.7e-4)
     frame(stream, 2, "short")
 
+    # the header closes the frame's last segment, and the flush closes a one-symbol segment right
+    # behind it, so both ask for their combiner step within a few cycles
+    frame(stream, 3, "short", truncate=1)
+    stream.flush()
+
     inserts = {}
     stream.flush(into=insert(inserts, 2000))
     stream.read(0, STATUS, into=insert(inserts, 2100))
@@ -224,8 +238,8 @@ def case_flush():
     frame(stream, 3, "short")
     stream.flush()
     stream.read(0, STATUS)
-    return Case("flush", "flush in mid segment, flush during a closing pilot block, stream ending with a flush",
-                stream)
+    return Case("flush", "flush right after a header that closes a segment, flush in mid segment, flush during "
+                "a closing pilot block, stream ending with a flush", stream)
 
 
 # overflow
@@ -316,8 +330,9 @@ def case_reset():
     frame(stream, 2, "short", truncate=4000)
     frame(stream, 2, "short", truncate=3000)
 
-    # a reset while both backward slots hold tracks in flight
-    frame(stream, 1, "normal", truncate=5000)
+    # a reset while both backward slots hold tracks in flight. the cut places it in one of the few cycles in
+    # which backward slot 1 holds a finished track word that waits for its write slot
+    frame(stream, 1, "normal", truncate=4989)
     stream.reset(3)
     third = frame(stream, 3, "short")
     terminate(stream, 3)

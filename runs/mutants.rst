@@ -30,7 +30,105 @@ constellation indices (the framer must read the index on the frame start only),
 and the config run reads back all thirteen registers of every table entry
 after writing one of each. The run at commit 614bdd1 then caught 27 of 30 and 16 of 20.
 
-The remaining survivors and the reason each still stands:
+The run at commit ce88ac6 gave the same 27 of 30 and 16 of 20 with the same
+seven survivors.
+
+Four survivors answered
+-----------------------
+
+Each of the four survivors that had no test was traced through the RTL to the
+ports. Three change what leaves the block for some legal input and now have a
+test. The fourth changes no port and no other register.
+
+``cr_seq_divider.v:42`` inverts the ``done`` value of the segment control's
+divider in every cycle without a start, so ``done`` is high while the divider
+is idle and during every step but the last. The segment control then takes a
+division as finished one cycle after it begins, marks the segment's step
+``dw`` as ready and frees the divider. A second segment that closes within
+the 16 cycles of that division restarts the divider, and the first segment
+keeps a partial quotient as its ``dw``. Since references end at least 64
+beats apart, two segments close this close together only when a flush follows
+the data symbol that ended a reference run. The flush run now has that case
+after its first frame: the next frame's header closes the last segment of the
+16APSK frame, and a flush one beat after the next frame's first data symbol
+closes a one-symbol segment.
+
+``cr_backward.v:145`` leaves backward slot 1's ``write_pending`` out of the
+reset. A reset that arrives while the slot holds a finished track word leaves
+the flag set. The slot then writes a track word every four cycles, and
+because its word count and last word are both zero after reset, it reports
+the pass done each time, which marks buffer 0's backward pass finished before
+it has started. The flag is set for one to four cycles in every 30, so the
+reset must land in that window. The third reset of the reset run now comes
+4,989 data symbols into its 8PSK frame instead of 5,000, which puts the first
+internal reset edge one cycle into a four-cycle window. A later change of the
+backward path's timing can move the window, and the mutant check will then
+show this mutant again.
+
+``cr_backward.v:179`` sets bit 2 of slot 1's ``inject_word`` at every
+injection, so the word that the slot asks the ring about runs ahead of the
+word it writes (4, 5, 6, 7, 12, 13 and so on, about twice as far) and wraps
+the 256-word ring on a full track. The slot then waits for words of older
+tracks that the interlock rule lets it pass. Output values and order stay the
+same. In the workload the slot stalled for up to 783 cycles at once and
+output symbols left up to 780 cycles late, which no existing check measures.
+A copy of the schedule model with the same check kept every case of the
+standard set at B = 448, but one random mix of 160 came within 13 cycles of
+an overflow where the model without the mutant had 477. Its first frames
+reproduce the effect in RTL: a short QPSK frame whose last segment comes as
+one burst at the bound, followed by two short 32APSK frames. With the mutant
+the segment buffers overflow on this legal input, and without it they do
+not. The mixed run now ends with these three frames, and its closing status
+read must return 0.
+
+``cr_read_path.v:168`` keeps forward slot 1's ``active`` set after the last
+injection of a pass. It is equivalent. ``active`` is read only in
+``take_read`` and ``fire``, and it differs from the RTL only between the last
+injection of a pass and the next start or reset. In that interval
+``inject_left`` is 0, because the last injection is the one that sees
+``inject_left == 1``, so ``fire`` is 0 either way. ``fetch_left`` is 0 as
+well. It starts at ``words6 + 1``, which ``cr_length_split`` derives from the
+same length as ``inject_left``, so it equals the number of words the pass
+injects. Every injection of a word needs ``full`` of its half, which only a
+returned fetch sets and the last symbol of the word clears, and ``busy``
+blocks a second fetch into a half until that word is used. So each injected
+word has its own fetch, and the last injection comes after the last fetch.
+``take_read`` is therefore 0 either way. The segment length is 1 to 1,440,
+and a slot starts only when its engine is idle, so no pass ends in any other
+way than through its last injection or a reset, which clears ``active``. The
+check's own proof gives up after a minute, as the bars allow.
+
+Each new test was seen to fail on a scratch copy of the RTL with the mutant's
+change made by hand (the divider copy was used by the segment control only),
+built and run outside the repository with the committed vectors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - What the bench printed
+   * - ``cr_seq_divider.v:42``
+     - ``flush``
+     - ``cycle 14691: symbol tdata f3d26 tuser 084, expected line 2949: S
+       f3926 084 0 2`` and ``BENCH FAIL``
+   * - ``cr_backward.v:145``
+     - ``reset``
+     - ``cycle 67041: symbol tdata 1235c tuser 0c4, expected line 31018: S
+       11f5c 0c4 9 28`` and ``BENCH FAIL``
+   * - ``cr_backward.v:179``
+     - ``mixed``
+     - ``cycle 77327: reply tdata 00001 tuser 010, expected line 38617: R
+       00000 010 fffff`` (the OVERFLOW flag) and ``BENCH FAIL``
+
+Every other run passed on each copy. On the unchanged RTL
+``signoff run --only design,bench`` passes all twelve runs
+(``PASS bench 15 of 15 items passed``) with ``bench_throughput_msps`` at 550.
+The mixed run grows from 56,668 to 85,828 cycles, and the flush and reset
+runs keep about their length.
+
+Remaining survivors
+-------------------
 
 .. list-table::
    :header-rows: 1
@@ -38,28 +136,39 @@ The remaining survivors and the reason each still stands:
    * - Mutant
      - Reason it survives
    * - ``cr_read_path.v:168`` forward slot 1 ``active`` not cleared
-     - The slot's fetches stop on their own count, so the flag only gates
-       reads that no output uses. No test found yet.
-   * - ``cr_seq_divider.v:42`` in the segment control's divider
-     - Not analysed to the end; the segment also waits for the estimator,
-       which finishes about 45 cycles after the divider. Open.
+     - Equivalent, as shown above.
    * - ``cr_track_ring.v:61`` ring 0 ``base2`` without reset
      - The register is written when a track is placed, before any read.
    * - ``carrier_recovery.v:556`` streamer hit of buffer 1 stuck at 1
      - It adds a read of buffer 1 in the streamer's phase, whose data nobody
        takes. Equivalent in effect.
-   * - ``cr_backward.v:145`` slot 1 ``write_pending`` without reset
-     - Needs a reset while backward slot 1 holds a pending track write. A
-       third reset, 5,000 symbols into a normal 8PSK frame (commit ce88ac6),
-       did not land there either. Open.
-   * - ``cr_backward.v:179`` slot 1 ``inject_word`` bit 2 stuck at 1
-     - The count only feeds the ring interlock, so the mutant makes the slot
-       stall earlier and changes no output. A test would have to measure the
-       stall itself. Open.
    * - ``cr_read_path.v:149`` forward slot 0 fetch count bit 8 stuck at 1
      - Segments hold at most 240 words, so the mutant only adds fetches past
        the segment that no output uses.
 
-The run at commit ce88ac6 gave the same 27 of 30 and 16 of 20 with the same
-seven survivors. These are listed as weaknesses of the bench. The check itself passes
-(``PASS mutants 2 of 2 items passed``).
+The mutant check was run again on the working tree on top of commit 1a79d14,
+with these tests and no change to the RTL::
+
+    PASS  mutants      2 of 2 items passed, 493 s
+    93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Over all modules
+     - Control logic
+     - Survivors
+   * - ce88ac6
+     - 27 of 30
+     - 16 of 20
+     - 7
+   * - working tree on top of 1a79d14
+     - 28 of 30
+     - 18 of 20
+     - 4
+
+The divider mutant is caught by the flush run, the ``write_pending`` reset by
+the reset run and the ``inject_word`` bit by the mixed run. The gate-level
+runs (``gatesim``) and coverage have not been run with the changed vectors.

@@ -39,8 +39,8 @@ change needs a reason from a report, a review or a failing test.
 |---|---|---|---|
 | Bit-exact against the reference model, four constellations and frame-by-frame changes | every beat | 12 of 12 bench runs pass | `make function` (CI), 0268051 |
 | Throughput | at least 550 Msymbol/s | 550.0 (103,950 symbols in 207,900 cycles) | bench run `workload`, 0268051 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (seven survivors in runs/mutants.rst) | `make function` (CI), 0268051 |
-| Coverage of the RTL by the bench | 90 % of lines and of branches | 98.4 % of lines, 97.8 % of branches | `make function` (CI), 0268051 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (four survivors in runs/mutants.rst, one shown equivalent by hand) | `signoff run --only mutants` on the working tree of this commit's parent plus its vectors, runs/mutants.rst |
+| Coverage of the RTL by the bench | 90 % of lines and of branches | 98.8 % of lines, 98.3 % of branches | `signoff run --only design,bench,coverage`, vectors of this commit |
 | No control output unknown after reset (four-state) | none | none in 3 x 9,806 cycles | `make own-fourstate`, 0268051 |
 | Cell count | about 50,000 (an estimate) | 73,850 at synthesis (TABLE_ENTRIES = 16); 83,889 after the tree and its hold repair, taps and macros left out | runs/table_entries.rst; cts-4, 9b43859 |
 | Outline | 4:1, long edges north and south | 414.72 x 105.57 um (3.93:1), frozen | place-2, 674e185 |
@@ -143,7 +143,10 @@ when it cannot run. Other targets: `make synth`, `make floorplan`, `make cts`,
 - The clock report, the SRAM wrapper margin and the layer-use check have run
   only on small scratch layouts (runs/own_checks.rst), not on this design,
   which has no routed, extracted database yet.
-- Seven mutants survive (runs/mutants.rst).
+- Four mutants survive (runs/mutants.rst): one argued equivalent by hand
+  without a formal proof, three with reasons that have not been tested
+  further. The reset run's new cut lands a reset in a window of four cycles,
+  which a later timing change in the backward path could move.
 - The phase-track ring's write interlock never binds in any bench run or in
   the schedule model: with it tied open every bench run still passes, and the
   two forward slots never read one ring at once, so the second reader's
