@@ -59,7 +59,7 @@ $(flow_hashes)/cts: $(PLACED_ODB) flow-always
 	$(call flow_hash,$(flow_cts_inputs))
 
 $(flow_hashes)/route: $(flow_results)/4_cts.odb flow-always
-	$(call flow_hash,$(flow_route_inputs))
+	$(call flow_hash,$(flow_route_inputs) <(echo DRT_ITERATIONS=$(DRT_ITERATIONS) ROUTE_CORES=$(ROUTE_CORES)))
 
 # repair on the routed database (flow/eco.tcl) only when asked for
 ECO_REPAIR ?= 0
@@ -89,8 +89,15 @@ $(PLACED_ODB): $(flow_hashes)/place
 $(flow_results)/4_cts.odb: $(flow_hashes)/cts
 	$(orfs_cts) do-cts
 
+# detailed routing is limited to its first pass for now: the first pass of route-4 took 85 minutes
+# at 8 threads, and the second was on course for as long again (runs/route-4.rst)
+DRT_ITERATIONS ?= 1
+ROUTE_CORES ?= 12
+
 $(flow_results)/5_2_route.odb: $(flow_hashes)/route
-	$(orfs_route) do-5_1_grt do-5_2_route
+	$(orfs_route) do-5_1_grt
+	$(orfs_route) do-5_2_route NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS) \
+		SKIP_ANTENNA_REPAIR_POST_DRT=$(if $(filter 1,$(DRT_ITERATIONS)),1,0)
 
 # extraction rewrites the wires, so it runs in a session of its own ahead of the ECO, which
 # also places the fill cells that the flow's own route stage would
