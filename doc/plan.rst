@@ -802,6 +802,15 @@ The tree is built in the layout as follows.
 * Global routing takes the clock nets on M5 to M7 and keeps more of M2 and
   M3 free than of the layers above.
 
+The routed database is extracted in a session of its own, because extraction
+reorders the wires and the detailed router then reads them on the wrong
+layers. An ECO stage reads that extraction for SS and FF, reports setup and
+hold, and, when asked for (``ECO_REPAIR=1``), sizes cells for setup and adds
+hold buffers to a 5 ps margin. Only the new and resized cells move. Nets that
+the incremental global router strips but the repair leaves unchanged get
+their old wires back, so only the nets of changed cells are routed again.
+The stage then places the fill cells.
+
 
 Reset
 -----
