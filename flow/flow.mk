@@ -89,8 +89,9 @@ $(PLACED_ODB): $(flow_hashes)/place
 $(flow_results)/4_cts.odb: $(flow_hashes)/cts
 	$(orfs_cts) do-cts
 
-# detailed routing is limited to its first pass for now: the first pass of route-4 took 85 minutes
-# at 8 threads, and the second was on course for as long again (runs/route-4.rst)
+# detailed routing is limited for now: the first pass of route-4 took 90 minutes at 8 threads, and
+# the second was on course for longer (runs/route-4.rst). the router counts its passes from 0, so
+# 1 stops it after the second
 DRT_ITERATIONS ?= 1
 ROUTE_CORES ?= 12
 

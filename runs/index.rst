@@ -149,3 +149,24 @@ the clock tree.
      -
      -
      - review-cases.rst
+   * - route-4
+     - 1a79d14, from an empty build folder
+     - detailed route; stopped in its second pass
+     - +0.42 after the tree
+     -
+     - +15.0 after the tree (TNS 0)
+     - 0
+     - 17,515 after the first pass
+     - 43,782
+     - route-4.rst
+   * - route-5
+     - 8649ed4, global route of route-4
+     - detailed route limited to two passes at 12 threads; ended with the
+       session in its second pass
+     - +0.42 after the tree
+     -
+     - +15.0 after the tree
+     - 0
+     - 17,515 after the first pass
+     - 43,782
+     - route-5.rst

@@ -1,0 +1,47 @@
+route-5: detailed routing limited, and the netlist checks on its global route
+=============================================================================
+
+Route-5 takes the global route of route-4 (the same database, 0 overflow)
+into detailed routing with ``DRT_ITERATIONS = 1`` and 12 threads (commit
+8649ed4), to reach a GDS for the first full sign-off run. Pin access took 8
+minutes and the first pass 59 minutes, with the same 17,515 violations as at
+8 threads. The peak memory was 34.3 GB::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 100% with 17515 violations.
+    [INFO DRT-0267] cpu time = 11:20:07, elapsed time = 00:59:23, memory = 32009.00 (MB), peak = 34256.60 (MB)
+    [INFO DRT-0195] Start 1st optimization iteration.
+
+The router counts its passes from 0, so ``-droute_end_iter 1`` runs a second
+pass, which the limit was meant to skip. The second pass was still running
+when the session ended, so route-5 gave no routed database and no GDS.
+
+Checks on the netlist
+---------------------
+
+Detailed routing does not change the netlist, so the checks of the sign-off
+command that judge only the netlist were run on the global-routed database,
+given as ``files.odb`` from a scratch work folder
+(``signoff run ... -D work=build/probe --only size,equiv,rtl,structure,crossings,...``)::
+
+    PASS  size         2 of 2 items passed, 53 s
+    PASS  structure    6 of 6 items passed, 57 s
+    PASS  equiv        6 of 6 items passed, 108 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+    PASS  crossings    2 of 2 items passed, 143 s
+            note: mode shift only shifts scan chains, and was not searched
+
+The timing checks in that run (clocks, electrical, sdc, constrained,
+exceptions) stopped with ``extraction found no routed net``, as they must on a
+database without wires. These are not sign-off results of a final layout:
+the fill cells and any ECO are missing, and ``rtl`` and the final half of
+``gatesim`` are listed below only if they ended in the session.
+
+Gate-level simulation of the synthesized netlist
+------------------------------------------------
+
+``signoff run --only gatesim`` (commit a4607c3's bench, synthesized netlist
+of this flow) passed all twelve bench runs from three random starts and from
+all ones in 285 s, with the workload at 550.0 Msymbol/s (435,748 cycles). Its
+final half failed for want of ``6_final.odb``.

@@ -20,16 +20,20 @@ in the central region.
 
 ## Status
 
-The design is **not signed off**. The layout has been taken through scan
-stitching, the clock tree and global routing. At commit 9b43859 the clock
-stage meets setup and hold after repair (run cts-4, placement parasitics),
-and that database routes globally with no overflow; it has not been routed
-in detail. Route-3, which carried the earlier tree with 30 ps of hold
-missing on scan links, was stopped after the first pass of detailed routing
-(79 minutes, 30,294 violations). There is therefore no routed GDS, no routed
-timing and no full sign-off run yet, and the own scripts that need the final
-layout have not run on this design. Figures come from the commit that the
-table names (CI on a clean clone of afb0282, whose flow up to placement and tests are those of this commit: `make ci` passed in 1,625 s).
+The design is **not signed off**, and no routed GDS exists yet. The
+committed flow has been run from an empty build folder through synthesis,
+placement with scan stitching, the clock tree and its repair (setup +0.42 ps
+and hold +15.0 ps after repair, placement parasitics) and global routing
+with no overflow (run route-4). Detailed routing is the time sink: its first
+pass takes 59 minutes at 12 threads (90 at 8) and leaves 17,515 violations,
+and the second pass runs longer still, so neither route-4 nor route-5
+reached a routed database in the session (runs/route-4.rst,
+runs/route-5.rst). The full `signoff run` has therefore not run on a final
+layout. Of its checks, those that judge only the netlist (size, structure,
+equiv, crossings) pass on the global-routed netlist, and the bench, coverage
+and mutant checks pass on the RTL. Figures come from the commit or run that
+the table names. CI last passed on a clean clone of afb0282 (`make ci`,
+1,625 s).
 
 **RTL freeze.** The RTL is frozen at commit d508c34, the last commit that
 changed `rtl/`. The outline frozen with it is 414.72 x 105.57 um. A later RTL
@@ -39,8 +43,8 @@ change needs a reason from a report, a review or a failing test.
 |---|---|---|---|
 | Bit-exact against the reference model, four constellations and frame-by-frame changes | every beat | 12 of 12 bench runs pass | `make function` (CI), 0268051 |
 | Throughput | at least 550 Msymbol/s | 550.0 (103,950 symbols in 207,900 cycles) | bench run `workload`, 0268051 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (four survivors in runs/mutants.rst, one shown equivalent by hand) | `signoff run --only mutants` on the working tree of this commit's parent plus its vectors, runs/mutants.rst |
-| Coverage of the RTL by the bench | 90 % of lines and of branches | 98.8 % of lines, 98.3 % of branches | `signoff run --only design,bench,coverage`, vectors of this commit |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (four survivors in runs/mutants.rst, one shown equivalent by hand) | `signoff run --only mutants` on the tree of 6786d3a, runs/mutants.rst |
+| Coverage of the RTL by the bench | 90 % of lines and of branches | 98.8 % of lines, 98.3 % of branches | `signoff run --only design,bench,coverage` on the tree of 6786d3a |
 | No control output unknown after reset (four-state) | none | none in 3 x 9,806 cycles | `make own-fourstate`, 0268051 |
 | Cell count | about 50,000 (an estimate) | 73,850 at synthesis (TABLE_ENTRIES = 16); 83,889 after the tree and its hold repair, taps and macros left out | runs/table_entries.rst; cts-4, 9b43859 |
 | Outline | 4:1, long edges north and south | 414.72 x 105.57 um (3.93:1), frozen | place-2, 674e185 |
@@ -52,8 +56,11 @@ change needs a reason from a report, a review or a failing test.
 | Clock skew at SS, TT, FF | at most 80 ps | 59, 44, 36 ps over the 16,821 flip-flops (same estimate) | cts-4 and route-3 |
 | Setup at SS after the tree | no negative slack | +0.42 ps worst after repair (placement parasitics) | cts-4, 9b43859 |
 | Hold at SS and FF after the tree | no negative slack | +15.0 ps worst (the repair margin) after 7,866 hold buffers, chains reordered by clock net | cts-4, 9b43859 |
-| Global routing | no overflow | 0 overflow: 22.64 % of resources and 844,326 um of wire (route-3); 26.22 % and 941,199 um with the layer settings of 8fb01f9 (cts-4) | route-3; cts-4, 8fb01f9 |
-| Routed timing, DRC, LVS, antennas, static IR drop, power | the specification's limits | not run yet | open |
+| Global routing | no overflow | 0 overflow: 22.64 % of resources and 844,326 um of wire (route-3); 26.22 % and 941,199 um with the layer settings of 8fb01f9 (cts-4, route-4) | route-3; cts-4, 8fb01f9; route-4, 1a79d14 |
+| Gate-level simulation of the bench (R1, R2) | every run, synthesized and final netlist | synthesized netlist: 12 of 12 runs from four starts, workload 550.0 Msymbol/s (vectors before 6786d3a); final netlist not simulated | runs/route-5.rst |
+| Netlist checks (size, structure, equivalence, crossings) | pass | pass on the global-routed netlist of route-4 | runs/route-5.rst |
+| Routed timing, DRC, LVS, antennas, static IR drop, power | the specification's limits | not measured: no routed database yet | open |
+| Detailed routing | no violation | 17,515 violations after the first pass, 30,294 in route-3 | route-4, route-5 |
 | Vt mix | SLVT at most 28 % of cells | 4.5 % of placed cells; 4.24 % after the tree and its repair | `scripts/check_layout.tcl` on place-2; cell count on cts-4 |
 | SRAM read against the planned 316 ps (R9) | margin not negative | +434 ps slack at placement, typical-only view (estimate) | place-1 |
 
@@ -118,31 +125,33 @@ when it cannot run. Other targets: `make synth`, `make floorplan`, `make cts`,
 
 ## Open items
 
-- No routed GDS and no full sign-off run yet. Detailed routing of route-3
-  (the tree before cts-4) took 79 minutes for its first pass and left 30,294
-  violations, about 22,000 of them on M2 and M3; it was stopped there
-  (runs/route-3.rst). Global routing now keeps more of M2 and M3 free and
-  takes the clock nets on M5 to M7 (flow/global_route_pre.tcl). `make
-  signoff` runs `signoff run` in both modes at every corner and then the own
-  scripts on the final layout.
-- Hold: chains stitched by location put links between gated and free
-  registers, which carry the whole skew with no logic between (route-1 and
-  route-2 stalled at -31 and -22 ps in global-route repair, runs/route-1.rst
-  and runs/route-2.rst). Reordering each chain by clock net after the tree
-  (cts-4) meets hold after the tree; routed hold is not known yet, and hold
-  repair on global-route parasitics is skipped, so any routed miss goes to an
-  ECO stage that has not been written.
+- No routed GDS and no full sign-off run yet. The first pass of detailed
+  routing leaves 17,515 violations (route-4, route-5), down from 30,294 with
+  the platform's layer room (route-3), and takes 59 minutes at 12 threads;
+  the second pass is slower still. The router needs far less to repair
+  before a full route fits a session, so the cause of the violations (their
+  layers and places in the first pass's report) is the next thing to read.
+  The flow limits detailed routing to two passes (`DRT_ITERATIONS = 1`,
+  flow/flow.mk) until then, and skips antenna repair after it while limited.
+- Hold after routing is not known. The ECO stage (flow/eco.tcl) extracts the
+  routed database and reports setup and hold at SS and FF; its repair
+  (`ECO_REPAIR=1`) has routed cleanly only on a small trial block and is off
+  by default. Hold repair on global-route parasitics is skipped.
 - Clock insertion delay is 373 ps at SS in the estimate after the tree,
   23 ps over the 350 ps limit; skew is within 80 ps at every corner. Both
   still need the routed, extracted figures (`scripts/clock_report.tcl`).
 - The cell count is about 48 % above the specification's estimate at the
   smallest table (runs/table_entries.rst), and the tree, the gate copies and
   the hold buffers bring it to 83,889 (cts-4).
-- M7 carries under 1 % of the global-route demand with either layer setting,
-  and the cause has not been found (runs/cts-4.rst).
-- The clock report, the SRAM wrapper margin and the layer-use check have run
-  only on small scratch layouts (runs/own_checks.rst), not on this design,
-  which has no routed, extracted database yet.
+- M7 carries under 1 % of the global-route demand. The horizontal layers
+  carry more than twice the vertical demand, since most nets of the wide,
+  short outline run east and west, and M3 and M5 take the vertical demand
+  with room to spare (runs/route-4.rst). No fix is planned.
+- The clock report, the SRAM wrapper margin, the layer-use check and the
+  timing checks of the sign-off command have not run on this design, which
+  has no routed, extracted database yet; the own scripts have run only on
+  small scratch layouts (runs/own_checks.rst). The four-state simulation
+  passes at this commit (`make own-fourstate`).
 - Four mutants survive (runs/mutants.rst): one argued equivalent by hand
   without a formal proof, three with reasons that have not been tested
   further. The reset run's new cut lands a reset in a window of four cycles,
