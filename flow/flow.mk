@@ -89,16 +89,15 @@ $(PLACED_ODB): $(flow_hashes)/place
 $(flow_results)/4_cts.odb: $(flow_hashes)/cts
 	$(orfs_cts) do-cts
 
-# detailed routing is limited for now: the first pass of route-4 took 90 minutes at 8 threads, and
-# the second was on course for longer (runs/route-4.rst). the router counts its passes from 0, so
-# 1 stops it after the second
-DRT_ITERATIONS ?= 1
+# detailed routing stops after its first pass for now, which took 59 minutes at 12 threads, while
+# the second was on course for two hours (runs/route-5.rst). the router counts its passes from 0
+DRT_ITERATIONS ?= 0
 ROUTE_CORES ?= 12
 
 $(flow_results)/5_2_route.odb: $(flow_hashes)/route
 	$(orfs_route) do-5_1_grt
 	$(orfs_route) do-5_2_route NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS) \
-		SKIP_ANTENNA_REPAIR_POST_DRT=$(if $(filter 1,$(DRT_ITERATIONS)),1,0)
+		SKIP_ANTENNA_REPAIR_POST_DRT=$(if $(filter-out 64,$(DRT_ITERATIONS)),1,0)
 
 # extraction rewrites the wires, so it runs in a session of its own ahead of the ECO, which
 # also places the fill cells that the flow's own route stage would

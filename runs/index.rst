@@ -161,8 +161,8 @@ the clock tree.
      - route-4.rst
    * - route-5
      - 8649ed4, global route of route-4
-     - detailed route limited to two passes at 12 threads; ended with the
-       session in its second pass
+     - detailed route limited to two passes at 12 threads; stopped in its
+       second pass
      - +0.42 after the tree
      -
      - +15.0 after the tree

@@ -13,8 +13,15 @@ minutes and the first pass 59 minutes, with the same 17,515 violations as at
     [INFO DRT-0195] Start 1st optimization iteration.
 
 The router counts its passes from 0, so ``-droute_end_iter 1`` runs a second
-pass, which the limit was meant to skip. The second pass was still running
-when the session ended, so route-5 gave no routed database and no GDS.
+pass, which the limit was meant to skip. The second pass had reached 20 %
+after 24 minutes, on course for about two hours, and was stopped::
+
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 20% with 30446 violations.
+        elapsed time = 00:23:49, memory = 34665.55 (MB).
+
+The default is now ``DRT_ITERATIONS = 0``, one pass, and the same global
+route was started again with it (route-6).
 
 Checks on the netlist
 ---------------------
@@ -31,12 +38,16 @@ given as ``files.odb`` from a scratch work folder
             note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
     PASS  crossings    2 of 2 items passed, 143 s
             note: mode shift only shifts scan chains, and was not searched
+    PASS  rtl          6 of 6 items passed, 972 s
+
+The rtl check proved 32 of 32 outputs, the next states of 16,880 of 16,880
+registers, and the clocks and resets of 16,841 registers equal to the RTL,
+with ``scan_en`` at 0.
 
 The timing checks in that run (clocks, electrical, sdc, constrained,
 exceptions) stopped with ``extraction found no routed net``, as they must on a
-database without wires. These are not sign-off results of a final layout:
-the fill cells and any ECO are missing, and ``rtl`` and the final half of
-``gatesim`` are listed below only if they ended in the session.
+database without wires. These are not sign-off results of a final layout,
+since the fill cells and any ECO are missing.
 
 Gate-level simulation of the synthesized netlist
 ------------------------------------------------

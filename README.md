@@ -131,7 +131,7 @@ when it cannot run. Other targets: `make synth`, `make floorplan`, `make cts`,
   the second pass is slower still. The router needs far less to repair
   before a full route fits a session, so the cause of the violations (their
   layers and places in the first pass's report) is the next thing to read.
-  The flow limits detailed routing to two passes (`DRT_ITERATIONS = 1`,
+  The flow limits detailed routing to its first pass (`DRT_ITERATIONS = 0`,
   flow/flow.mk) until then, and skips antenna repair after it while limited.
 - Hold after routing is not known. The ECO stage (flow/eco.tcl) extracts the
   routed database and reports setup and hold at SS and FF; its repair
