@@ -49,10 +49,15 @@ exceptions) stopped with ``extraction found no routed net``, as they must on a
 database without wires. These are not sign-off results of a final layout,
 since the fill cells and any ECO are missing.
 
-Gate-level simulation of the synthesized netlist
-------------------------------------------------
+Gate-level simulation
+---------------------
 
-``signoff run --only gatesim`` (commit a4607c3's bench, synthesized netlist
-of this flow) passed all twelve bench runs from three random starts and from
-all ones in 285 s, with the workload at 550.0 Msymbol/s (435,748 cycles). Its
-final half failed for want of ``6_final.odb``.
+``signoff run --only gatesim`` on the tree of 81f40ee, with the synthesized
+netlist and the global-routed netlist of route-4 as the final one, passed
+every bench run on both from three random starts and from all ones, with the
+workload at 550.0 Msymbol/s (435,748 cycles) on each::
+
+    PASS  gatesim      24 of 24 items passed, 1417 s
+
+An earlier run on the synthesized netlist alone, with the vectors before
+6786d3a, also passed (285 s).

@@ -30,8 +30,8 @@ and the second pass runs longer still, so neither route-4 nor route-5
 reached a routed database in the session (runs/route-4.rst,
 runs/route-5.rst). The full `signoff run` has therefore not run on a final
 layout. Of its checks, those that judge only the netlist (size, structure,
-equiv, crossings) pass on the global-routed netlist, and the bench, coverage
-and mutant checks pass on the RTL. Figures come from the commit or run that
+equiv, rtl, crossings, gatesim) pass on the global-routed netlist, and the
+bench, coverage and mutant checks pass on the RTL. Figures come from the commit or run that
 the table names. CI last passed on a clean clone of afb0282 (`make ci`,
 1,625 s).
 
@@ -57,8 +57,8 @@ change needs a reason from a report, a review or a failing test.
 | Setup at SS after the tree | no negative slack | +0.42 ps worst after repair (placement parasitics) | cts-4, 9b43859 |
 | Hold at SS and FF after the tree | no negative slack | +15.0 ps worst (the repair margin) after 7,866 hold buffers, chains reordered by clock net | cts-4, 9b43859 |
 | Global routing | no overflow | 0 overflow: 22.64 % of resources and 844,326 um of wire (route-3); 26.22 % and 941,199 um with the layer settings of 8fb01f9 (cts-4, route-4) | route-3; cts-4, 8fb01f9; route-4, 1a79d14 |
-| Gate-level simulation of the bench (R1, R2) | every run, synthesized and final netlist | synthesized netlist: 12 of 12 runs from four starts, workload 550.0 Msymbol/s (vectors before 6786d3a); final netlist not simulated | runs/route-5.rst |
-| Netlist checks (size, structure, equivalence, crossings) | pass | pass on the global-routed netlist of route-4 | runs/route-5.rst |
+| Gate-level simulation of the bench (R1, R2) | every run, synthesized and final netlist | 12 of 12 runs from four starts on the synthesized netlist and on the global-routed netlist of route-4, workload 550.0 Msymbol/s on both; the final layout's netlist not yet | `signoff run --only gatesim`, 81f40ee, runs/route-5.rst |
+| Netlist checks (size, structure, equiv, rtl, crossings) | pass | pass on the global-routed netlist of route-4 | runs/route-5.rst |
 | Routed timing, DRC, LVS, antennas, static IR drop, power | the specification's limits | not measured: no routed database yet | open |
 | Detailed routing | no violation | 17,515 violations after the first pass, 30,294 in route-3 | route-4, route-5 |
 | Vt mix | SLVT at most 28 % of cells | 4.5 % of placed cells; 4.24 % after the tree and its repair | `scripts/check_layout.tcl` on place-2; cell count on cts-4 |
