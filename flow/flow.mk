@@ -117,5 +117,10 @@ route: $(flow_results)/5_2_route.odb
 eco: $(ROUTED_ODB)
 final: $(FINAL_ODB) $(FINAL_GDS)
 
+# the detailed router's violations by type, layer and place
+.PHONY: route-summary
+route-summary: $(flow_results)/5_2_route.odb
+	python3 scripts/drc_summary.py $(flow_reports)/5_route_drc.rpt
+
 check-floorplan: $(PLACED_ODB)
 	$(orfs) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan

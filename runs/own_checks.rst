@@ -73,6 +73,14 @@ copies, outside the repository.
        bits wrong`` and ``FAIL scan: a chain is broken or out of order``,
        exit 1; the other seven chains stay clean
 
+The summary of the detailed router's violations (``scripts/drc_summary.py``,
+``make route-summary``) is a report rather than a check, but it fails on a
+report it cannot read. On a report with a ``bbox = garbage`` line it stopped
+with ``unparsed line: bbox = garbage``, on a line of other text with
+``unparsed line: hello``, both exit 1. An empty report, which the router
+writes when nothing is left, gives ``violations 0``. A trial block's report
+of 6,029 violations was counted by type, layer and place.
+
 The layer-use and clock-report demonstrations ran on a small routed block of
 the flow's own examples, and the wrapper-margin one on a scratch design with
 the eight wrappers after the clock tree, because no routed database of this
