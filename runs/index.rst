@@ -170,3 +170,13 @@ the clock tree.
      - 17,515 after the first pass
      - 43,782
      - route-5.rst
+   * - route-6
+     - 81f40ee, global route of route-4
+     - detailed route, first pass only (DRT_ITERATIONS = 0) at 12 threads
+     - +0.42 after the tree
+     -
+     - +15.0 after the tree
+     - 0
+     - see route-5.rst
+     - 43,782
+     - route-5.rst

@@ -21,7 +21,27 @@ after 24 minutes, on course for about two hours, and was stopped::
         elapsed time = 00:23:49, memory = 34665.55 (MB).
 
 The default is now ``DRT_ITERATIONS = 0``, one pass, and the same global
-route was started again with it (route-6).
+route was started again with it (route-6), to reach a GDS and the router's
+report of the first pass's violations.
+
+Cell density
+------------
+
+While route-6 ran, the cells of the global-routed database were summed in
+squares of 20 um by ``scripts/cell_density.tcl`` (taps and macros left out, each cell counted in the square
+of its lower left corner). The fullest squares lie in the central region
+between x = 100 and 320 um and y = 20 and 100 um, where the framer,
+estimator, table, recursions and streamer sit::
+
+    bin 5,3 fill 0.77
+    bin 5,2 fill 0.76
+    bin 7,2 fill 0.74
+    bin 6,2 fill 0.71
+    bin 11,2 fill 0.69
+
+The whole core is at 58.4 %, so the central region is packed some 30 %
+denser than the average. Whether the router's violations gather there is
+not known yet.
 
 Checks on the netlist
 ---------------------
