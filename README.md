@@ -130,7 +130,10 @@ when it cannot run. Other targets: `make synth`, `make floorplan`, `make cts`,
   the platform's layer room (route-3), and takes 59 minutes at 12 threads;
   the second pass is slower still. The router needs far less to repair
   before a full route fits a session, so the cause of the violations (their
-  layers and places in the first pass's report) is the next thing to read.
+  layers and places in the first pass's report, `make route-summary`) is
+  the next thing to read. One suspect is the central region, whose 20 um
+  squares are filled to 0.69 to 0.77 against 58.4 % over the core
+  (runs/route-5.rst).
   The flow limits detailed routing to its first pass (`DRT_ITERATIONS = 0`,
   flow/flow.mk) until then, and skips antenna repair after it while limited.
 - Hold after routing is not known. The ECO stage (flow/eco.tcl) extracts the
