@@ -172,11 +172,12 @@ the clock tree.
      - route-5.rst
    * - route-6
      - 81f40ee, global route of route-4
-     - detailed route, first pass only (DRT_ITERATIONS = 0) at 12 threads
+     - detailed route, first pass only (DRT_ITERATIONS = 0) at 12 threads;
+       ended with the session at 60 % of the pass
      - +0.42 after the tree
      -
      - +15.0 after the tree
      - 0
-     - see route-5.rst
+     - 11,226 at 60 % of the first pass
      - 43,782
      - route-5.rst
