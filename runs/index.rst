@@ -173,7 +173,7 @@ the clock tree.
    * - route-6
      - 81f40ee, global route of route-4
      - detailed route, first pass only (DRT_ITERATIONS = 0) at 12 threads;
-       ended with the session at 60 % of the pass
+       stopped at 60 % of the pass
      - +0.42 after the tree
      -
      - +15.0 after the tree

@@ -22,9 +22,9 @@ after 24 minutes, on course for about two hours, and was stopped::
 
 The default is now ``DRT_ITERATIONS = 0``, one pass, and the same global
 route was started again with it (route-6), to reach a GDS and the router's
-report of the first pass's violations. Route-6 was at 60 % of its first pass
-after 32 minutes, slowed by the gate-level simulations beside it, when the
-session ended, so it gave neither::
+report of the first pass's violations. Route-6 was stopped at 60 % of its first
+pass after 32 minutes, slowed by the gate-level simulations beside it, so it
+gave neither::
 
     Completing 60% with 11226 violations.
     elapsed time = 00:32:27, memory = 28233.65 (MB).

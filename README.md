@@ -26,9 +26,9 @@ placement with scan stitching, the clock tree and its repair (setup +0.42 ps
 and hold +15.0 ps after repair, placement parasitics) and global routing
 with no overflow (run route-4). Detailed routing is the time sink: its first
 pass takes 59 minutes at 12 threads (90 at 8) and leaves 17,515 violations,
-and the second pass runs longer still, so neither route-4 nor route-5
-reached a routed database in the session (runs/route-4.rst,
-runs/route-5.rst). The full `signoff run` has therefore not run on a final
+and the second pass runs longer still, so route-4 and route-5 were
+stopped in their second pass and route-6, limited to the first pass, was
+stopped at 60 % of it (runs/route-4.rst, runs/route-5.rst). The full `signoff run` has therefore not run on a final
 layout. Of its checks, those that judge only the netlist (size, structure,
 equiv, rtl, crossings, gatesim) pass on the global-routed netlist, and the
 bench, coverage and mutant checks pass on the RTL. Figures come from the commit or run that
