@@ -128,14 +128,13 @@ when it cannot run. Other targets: `make synth`, `make floorplan`, `make cts`,
 - No routed GDS and no full sign-off run yet. The first pass of detailed
   routing leaves 17,515 violations (route-4, route-5), down from 30,294 with
   the platform's layer room (route-3), and takes 59 minutes at 12 threads;
-  the second pass is slower still. The router needs far less to repair
-  before a full route fits a session, so the cause of the violations (their
-  layers and places in the first pass's report, `make route-summary`) is
-  the next thing to read. One suspect is the central region, whose 20 um
-  squares are filled to 0.69 to 0.77 against 58.4 % over the core
-  (runs/route-5.rst).
-  The flow limits detailed routing to its first pass (`DRT_ITERATIONS = 0`,
-  flow/flow.mk) until then, and skips antenna repair after it while limited.
+  the second pass is slower still. The router must be left far less to
+  repair, so the cause of the violations (their layers and places in the
+  first pass's report, `make route-summary`) is the next thing to read. One
+  suspect is the central region, whose 20 um squares are filled to 0.69 to
+  0.77 against 58.4 % over the core (runs/route-5.rst). The flow limits
+  detailed routing to its first pass (`DRT_ITERATIONS = 0`, flow/flow.mk)
+  until then, and skips antenna repair after it while limited.
 - Hold after routing is not known. The ECO stage (flow/eco.tcl) extracts the
   routed database and reports setup and hold at SS and FF; its repair
   (`ECO_REPAIR=1`) has routed cleanly only on a small trial block and is off
