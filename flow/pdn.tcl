@@ -20,7 +20,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # wider cut pitches than pdngen's own, which break the deck's V6 and V8 spacing
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# the stack's M6 and M7 pads take the array's height, and the deck allows M6 at most 0.64 um across
+# its direction (M6.W.2); eight rows give pads of 0.578 um, and the M7 pad of the lower via then
+# encloses the upper cuts by 11 nm at both ends (V7.M7.EN.1), which 20 and 21 rows did not
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # the M5 straps cross the SRAMs' M4 supply pins
