@@ -225,16 +225,17 @@ drive $root [lmap node $nodes {lindex $node 1}]
 [$root findITerm A] connect $root_net
 lappend trunk_nets [[$root findITerm Y] getNet]
 
-# the trunk nets carry the length, so they are routed at twice the width and spacing on M6 and M7.
-# M5 keeps the default width: every one of the 186 violations that route-12's router could not clear
-# in 14 passes was a RECTONLY marker on a double-width M5 trunk wire
+# the trunk nets carry the length, so they are routed at twice the spacing on M6 and M7, at the
+# default width. The deck wants each via exactly as wide as its metal and bars widths at even
+# multiples of the minimum, so the double-width trunk of route-11 broke V6.M7.AUX.2, M6.W.3 and V6.W.1
+# wherever it changed layer; at double width on M5, route-12's router left 186 RECTONLY markers
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     set scale [expr {$layer in {M6 M7} ? 2.0 : 1.0}]
     set rule [$tech findLayer $layer]
-    lappend widths $layer [expr {$scale * [$rule getWidth] / $dbu}]
+    lappend widths $layer [expr {[$rule getWidth] / $dbu}]
     lappend spacings $layer [expr {$scale * [$rule getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
