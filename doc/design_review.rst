@@ -162,8 +162,16 @@ freeze.
        1,440 again) keep the burst bound and the reference spacing of the
        input contract and still overflow the six segment buffers.
      - major
-     - None yet. Either the input contract must bound the segments open at
-       once or exclude such streams; the interlock stimulus of bench run
-       review also uses frames cut short.
-     - bench run and schedule model on vectors outside the repository; no
-       committed test
+     - The input contract adds a segment spacing. When a segment opens, the
+       five segments before it must hold at least D = 5,040 data symbols,
+       the least that frames with pilots give. The model puts the smallest
+       safe D at 4,944. The failing case holds 1,444 and is outside the
+       contract, where the block sets OVERFLOW and drops the frame. The
+       interlock stream of bench run review holds 4,830 and is now just
+       outside too. The same stream with a last frame of 1,750 meets D and
+       binds in the model (*Carrier recovery block*, section Segment
+       spacing).
+     - schedule model (model/schedule.py): cut-short set stretched to D,
+       the failing case's stream and the spaced interlock stream. Bench run
+       overflow covers the overflow path. No bench run drives a stream
+       below D into an overflow

@@ -178,8 +178,14 @@ The input stream must keep to these rules:
   ``n/2 + B`` data symbols are presented, with B = 448 data symbols
   (derived in *Carrier recovery block*, section Buffer count and burst
   bound). Pilot, header and configuration beats may come in every cycle.
-  Above the bound the block may overflow (flag OVERFLOW, recovery at a later
-  frame start).
+* **Segment spacing.** When a segment opens, the five segments opened before
+  it must hold at least D = 5,040 data symbols together (derived in *Carrier
+  recovery block*, section Segment spacing). A segment opens at its first
+  data symbol, and segments are counted as section Framing defines them,
+  including those closed by a flush or by the over-long cut. The count
+  starts again after a reset. A stream of whole DVB-S2 frames with pilots
+  always meets this rule, because every frame has at least two segments of
+  1,440 data symbols ahead of a last segment of at least 360.
 * **Reference spacing.** Two successive references must end at least 64
   input beats apart. Every DVB-S2 frame with pilots has at least 360 data
   symbols between references. The outcome of a stream that breaks this rule
@@ -189,7 +195,15 @@ The input stream must keep to these rules:
   distances are fixed for these lengths and are not adjusted for a run of
   another length.
 
-The input can never be held off, because there is no ``tready``.
+The input can never be held off, because there is no ``tready``. A stream
+that breaks the burst bound or the segment spacing can therefore find every
+segment buffer in use when a segment opens. The block then sets OVERFLOW,
+drops the rest of that frame and takes the next frame whose first data
+symbol finds a free buffer (section Overflow). Segments opened before the
+overflow are completed and sent normally. Frames cut short to a few data
+symbols break the segment spacing. A segment of 1,440 data symbols followed
+by four frames of one data symbol and another segment of 1,440, for example,
+leaves 1,444 data symbols in the five segments before the next opening.
 
 
 Output stream

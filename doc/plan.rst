@@ -893,19 +893,29 @@ last. When the second track is nearly full and its forward pass starts no
 earlier than the new backward pass, the writer reaches those words before
 they are read and waits.
 
-Frames cut short produce this within the input contract. With frames of
-2,590, 1,390, 750 and 1,540 data symbols, and the whole burst allowance
-saved up before the last symbol of the first segment, ring 0 takes tracks
-of 1,440, 1,390 and 1,440 symbols. The third starts when the first still
-has two unread words, 31 cycles before its last read in the RTL, and the
-second track's reader has just begun. The schedule model holds the writer
-for 533 cycles on this stream, and in the RTL the interlock holds 198
-injections of backward slot 0, about 600 cycles. Both forward slots read
-ring 0 at once for 168 cycles, so the compare against the second reader
-is exercised as well. With the write permission of ``cr_track_ring`` tied
-high, the bench run review fails on a symbol of the second track. The
-interlock therefore guards the track contents whenever the placement rule
-misjudges which older track is read first, at any rate of either pass.
+Frames cut short produce this. With frames of 2,590, 1,390, 750 and 1,540
+data symbols, and the whole burst allowance saved up before the last symbol
+of the first segment, ring 0 takes tracks of 1,440, 1,390 and 1,440 symbols.
+The third starts when the first still has two unread words, 31 cycles before
+its last read in the RTL, and the second track's reader has just begun. The
+schedule model holds the writer for 533 cycles on this stream, and in the
+RTL the interlock holds 198 injections of backward slot 0, about 600 cycles.
+Both forward slots read ring 0 at once for 168 cycles, so the compare
+against the second reader is exercised as well. With the write permission of
+``cr_track_ring`` tied high, the bench run review fails on a symbol of the
+second track. The interlock therefore guards the track contents whenever the
+placement rule misjudges which older track is read first, at any rate of
+either pass.
+
+This stream of bench run review lies just outside the input contract. The
+five segments ahead of its closing frame hold 4,830 data symbols, 210 fewer
+than the segment spacing requires (section Segment spacing). Its closing
+frame follows 2,000 idle cycles, which give it 2,056 cycles of slack in the
+schedule model (56 without them), so it does not overflow. With a last
+frame of 1,750 data symbols instead of 1,540 the stream meets the segment
+spacing exactly, and the schedule model holds the writer for the same 533
+cycles. The interlock therefore binds on input within the contract as well,
+but that form of the stream has been run in the model only, not on the RTL.
 
 The margin of this stimulus is small. A change of more than about 30
 cycles in the relative timing of the backward and forward passes can let
@@ -944,15 +954,17 @@ symbols per cycle.
 The results of the standard set at B = 448, with six segment buffers and
 three tracks per ring, are given below. They are the output of
 ``python3 -m model.schedule``, which runs in about 10 s, and ``--search``
-adds the search for the largest safe bound (about 2 minutes). The run fails
-with five segment buffers (``--buffers 5``) or with B = 2000
-(``--burst 2000``), because the buffers then overflow. The run also feeds
-the stream of frames cut short that is described in section Phase-track
-rings, and it fails unless the interlock holds the writer on that stream and
-no track word is written over an unread word. The model's own line for that
-stream::
+adds the searches for the largest safe B and the smallest safe segment
+spacing D (about 2 minutes). The run fails with five segment buffers
+(``--buffers 5``) or with B = 2000 (``--burst 2000``), because the buffers
+then overflow. The run also feeds the two streams of frames cut short that
+are described in section Phase-track rings, the one of bench run review with
+its idle cycles and the one that meets the segment spacing. It fails unless
+the interlock holds the writer on both and no track word is written over an
+unread word. The model's own lines for them::
 
     frames cut short: 627 track words written, 0 over an unread word, writer held 533 cycles by the interlock, up to 2 tracks read at once in a ring
+    frames cut short, spaced: 648 track words written, 0 over an unread word, writer held 533 cycles by the interlock, up to 2 tracks read at once in a ring
 
 
 .. list-table:: Schedule model at B = 448
@@ -1028,6 +1040,87 @@ stream::
      - 423 to 2583
      - 0.5000
      - 550.0
+
+Segment spacing
+~~~~~~~~~~~~~~~
+
+A segment keeps its buffer until the streamer has sent its last symbol. For
+a segment of 1,440 data symbols that is about 8,800 cycles after its closing
+reference ends, because each pass takes 4,320 cycles. Buffers are allocated
+in cyclic order, so the sixth segment to open after it needs that buffer.
+Frames cut short can open five segments within a few hundred cycles, and
+their short segments also take track records in the phase-track rings, so a
+backward pass may have to wait until a long track has been read. A segment
+of 1,440 data symbols, four frames of one data symbol and another segment of
+1,440 keep the burst bound and the reference spacing, and the frame after
+them finds no free buffer.
+
+The input contract therefore has a segment spacing. When a segment opens,
+the five segments opened before it must hold at least D data symbols
+together. The rule counts data symbols rather than cycles, so a source can
+check it from its frame lengths alone. With the burst bound it also means
+that six segments take at least 2 × (D − B) cycles to open.
+
+The frames that the front end delivers set the largest D that the contract
+can ask for. They are frames of the eight types with pilots (section Frames
+and segments), and each has at least two segments of 1,440 data symbols
+ahead of a last segment of at least 360. Five successive segments thus hold
+at least 3 × 1,440 + 2 × 360 = 5,040 data symbols, which a stream of short
+32APSK frames reaches. Dummy frames are not among them. A dummy frame has
+3,240 symbols and no pilots, which the block would cut as an over-long
+segment, and a dummy header passed alone opens no segment.
+
+A minimum frame length would not bound the buffers. A frame of 4,410 data
+symbols (49 slots) ends in a segment of 90, so frames of 3,240 and 4,410 in
+turn put 4,770 data symbols into five segments, below the smallest safe D
+given below, although no frame is shorter than a standard one. The number of
+segments open at once depends on the progress of the block and cannot be
+checked at the port.
+
+D is derived with the schedule model on a cut-short set of ten streams. Six
+repeat a pattern: a full segment and four one-symbol frames, frames of
+1,440 + 1, 2,880 + 1, 4,321 and 1,440 + 100 data symbols, and two one-symbol
+frames ahead of one of 2,880. Four are random sequences of 16 frames of 1 to
+4,400 data symbols, whose seeds are the four of 1 to 199 that come nearest
+the smallest safe D. Each stream is stretched to the D under test by
+lengthening the last segments of its frames until every opening meets it,
+and is fed from the smooth source and the five saving sources of the
+standard set. At B = 448 the smallest D at which no stream of the set
+overflows is 4,944 data symbols. D is set at the floor of the standard
+frames, D = 5,040, which leaves 96 data symbols (1.9 %). Six buffers allow
+no more, because a larger D would exclude short 32APSK frames. The margin is
+held in B instead. At D = 5,040 the cut-short set is safe up to B = 640,
+which lowers the largest safe B over all cases from 658 to 640. B = 448 is
+70 % of 640, so the burst bound keeps its value and its margin rule. The
+model's own lines from ``--search``::
+
+    largest safe B over the standard set: 658, over the cut-short set at D = 5040: 640
+    largest safe B over all cases: 640, proposed B: 448
+    smallest safe D over the cut-short set at B = 448: 4944, standard frames 5040, margin 96 data symbols (1.9 %)
+
+The default run computes the floor of the standard frames over every
+sequence of frame types, feeds the cut-short set stretched to D, and feeds
+the stream of one-symbol frames above. It fails if the floor is below D, if
+a stream of the cut-short set overflows or writes a track word over an
+unread word, or if the stream of one-symbol frames meets D and overflows.
+Its lines for the floor and for that stream::
+
+    standard frames hold at least 5040 data symbols in five successive segments
+    one-symbol frames: five segments of 1444 data symbols before an opening, outside the segment spacing, overflow at segment 6
+
+With D one below its smallest safe value (``--spacing 4943``) the run
+fails, because a random stream of the set then overflows::
+
+    random seed 183      16     7   OVF      -3      -      -      3    1    0
+
+On the stream of one-symbol frames the frame after the second full segment
+overflows at its first data symbol. The block sets OVERFLOW and drops that
+frame, as *Carrier recovery interface*, section Overflow, specifies. Bench
+run review (4,830 data symbols, section Phase-track rings) and bench run
+flush, whose five segments around a one-symbol frame closed by a flush hold
+4,611, also open segments below D. The model gives the review stream 2,056
+cycles of slack, and flush is a strict run whose final status read would
+show an overflow. No bench run drives a stream below D into an overflow.
 
 
 Memories

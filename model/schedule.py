@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import itertools
 import multiprocessing
 import random
 import sys
@@ -70,11 +71,31 @@ DRIFT_LIMIT = 8
 # The smooth source never fills a bucket of 46 or more, so its result holds for every larger B.
 SMOOTH_BURST = 46
 
+# segment spacing D, in data symbols over the five segments before an opening
+SEGMENT_SPACING = 5040
+SPACING_SEGMENTS = 5
+SEARCH_SPACING = 1440
+
 # Frames cut after 2,590, 1,390, 750 and 1,540 data symbols, with the allowance saved up before the last
 # symbol of the first segment. Ring 0 then takes tracks of 1,440, 1,390 and 1,440 symbols, and the third
-# starts while the first is still being read, so the bench run review makes the interlock bind.
+# starts while the first is still being read, so the bench run review makes the interlock bind. Its closing
+# frame follows 2,000 idle cycles, and without them the stream keeps only 56 cycles of slack.
 INTERLOCK_FRAMES = (1440 + 1150, 1390, 750, 1540)
 INTERLOCK_SAVE = 1439
+INTERLOCK_IDLE = 2000
+
+# The same stream with a last segment of 310 symbols meets the segment spacing exactly and still binds.
+SPACED_INTERLOCK_FRAMES = (1440 + 1150, 1390, 750, 1440 + 310)
+
+# four one-symbol frames between two full segments
+CROWDED_FRAMES = (1440, 1, 1, 1, 1, 1440)
+
+# Cut-short set, each stream stretched to the segment spacing under test. The seeds are those of 1 to 199
+# whose streams come nearest the smallest safe spacing.
+CUT_PATTERNS = ((1440, 1, 1, 1, 1), (1440, 1), (2880, 1), (4321,), (1440, 100), (1, 1, 2880))
+CUT_SEEDS = (3, 6, 9, 183)
+CUT_FRAMES = 16
+CUT_REPEATS = 8
 
 # standard set
 NORMAL_FRAMES = 4
@@ -185,8 +206,9 @@ def data_run(cycle, tokens, count, capacity, threshold, sending, hold):
     return first, cycle, tokens, sending
 
 
-def input_timeline(frames, burst, source, seed, saves=None):
+def input_timeline(frames, burst, source, seed, saves=None, idles=None):
     saves = saves or {}
+    idles = idles or {}
     capacity = 2 * burst
     threshold = capacity if source == "onoff" else 2
     rng = random.Random(seed)
@@ -203,8 +225,9 @@ def input_timeline(frames, burst, source, seed, saves=None):
     # one more header and data symbol close the last frame
     stream = [frame_segments(data_symbols) for data_symbols in frames] + [[1]]
     for frame, lengths in enumerate(stream):
-        cycle += HEADER_BEATS
-        tokens = min(tokens + HEADER_BEATS, capacity)
+        gap = idles.get(frame, 0) + HEADER_BEATS
+        cycle += gap
+        tokens = min(tokens + gap, capacity)
         position = 0
         for index, length in enumerate(lengths):
             if index:
@@ -476,14 +499,126 @@ def three_tracks(frames=4):
     return report
 
 
-def interlock():
+def interlock(frames, idles=None):
     """Frames cut short, with a saved burst: the third track of ring 0 waits for its interlock."""
-    segments = input_timeline(INTERLOCK_FRAMES, BURST_BOUND, "smooth", 1, {0: INTERLOCK_SAVE})
+    segments = input_timeline(frames, BURST_BOUND, "smooth", 1, {0: INTERLOCK_SAVE}, idles)
     result = schedule(segments, SEGMENT_BUFFERS, RING_TRACKS)
     report = ring_check(result["rings"])
     report["overflow"] = result["overflow"]
+    report["slack"] = result["slack"]
     report["waits"] = sum(track.waits for ring in result["rings"] for track in ring.history)
+    report["spacing"] = spacing([segment.length for segment in segments])
     return report
+
+
+def spacing(lengths):
+    """Fewest data symbols in the five segments before an opening, lengths in opening order."""
+    return min((sum(lengths[opening - SPACING_SEGMENTS:opening])
+                for opening in range(SPACING_SEGMENTS, len(lengths))), default=None)
+
+
+def standard_spacing():
+    # every frame has at least three segments, so five successive segments touch at most three frames
+    types = [frame_segments(data_symbols) for _, data_symbols in FRAME_TYPES]
+    fewest = None
+    for frames in itertools.product(types, repeat=3):
+        lengths = [length for segments in frames for length in segments]
+        window = spacing(lengths + [1])
+        fewest = window if fewest is None else min(fewest, window)
+    return fewest
+
+
+def stretch(frames, least):
+    """Lengthens last segments of frames until the five segments before every opening hold least symbols."""
+    frames = [frame_segments(data_symbols) for data_symbols in frames]
+    while True:
+        places = [(frame, index) for frame, segments in enumerate(frames) for index in range(len(segments))]
+        lengths = [frames[frame][index] for frame, index in places]
+
+        # the closing frame opens one more segment after the last
+        opening = next((opening for opening in range(SPACING_SEGMENTS, len(lengths) + 1)
+                        if sum(lengths[opening - SPACING_SEGMENTS:opening]) < least), None)
+        if opening is None:
+            return [sum(segments) for segments in frames]
+        window = range(opening - SPACING_SEGMENTS, opening)
+        missing = least - sum(lengths[position] for position in window)
+
+        # only a last segment can grow, and a window without one already holds five full segments
+        tails = [position for position in window
+                 if places[position][1] == len(frames[places[position][0]]) - 1 and lengths[position] < PILOT_SPACING]
+        position = min(tails, key=lambda position: lengths[position])
+        frame, index = places[position]
+        frames[frame][index] += min(missing, PILOT_SPACING - lengths[position])
+
+
+def cut_set():
+    cases = [(",".join(str(length) for length in pattern), list(pattern) * CUT_REPEATS, number + 1)
+             for number, pattern in enumerate(CUT_PATTERNS)]
+    for seed in CUT_SEEDS:
+        rng = random.Random(seed)
+        frames = []
+        for _ in range(CUT_FRAMES):
+            draw = rng.random()
+            if draw < 0.35:
+                frames.append(rng.randint(1, 120))
+            elif draw < 0.7:
+                tail = rng.choice((0, 1, 40, 90, 360, rng.randint(1, PILOT_SPACING - 1)))
+                frames.append(PILOT_SPACING * rng.randint(1, 3) + tail)
+            else:
+                frames.append(rng.randint(1, 4400))
+        cases.append((f"random seed {seed}", frames, 200 + seed))
+    return cases
+
+
+def cut_run(task):
+    case, least, burst, buffers, ring_tracks = task
+    name, pattern, seed = case
+    frames = stretch(pattern, least)
+    overflow = False
+    peak = 0
+    slack = None
+    rings = {"overwrites": 0, "writes": 0, "live": 0, "read": 0}
+    for source, source_seed in [("smooth", seed)] + sources(seed):
+        _, result = run(frames, burst, buffers, ring_tracks, source, source_seed)
+        overflow = overflow or result["overflow"] is not None
+        peak = max(peak, result["peak"])
+        if result["slack"] is not None:
+            slack = result["slack"] if slack is None else min(slack, result["slack"])
+        more = ring_check(result["rings"])
+        rings["overwrites"] += len(more["overwrites"])
+        rings["writes"] += more["writes"]
+        rings["live"] = max(rings["live"], more["live"])
+        rings["read"] = max(rings["read"], more["read"])
+    return name, len(frames), overflow, peak, slack, rings
+
+
+def clear(case, least, burst, buffers, ring_tracks):
+    _, _, overflow, _, _, rings = cut_run((case, least, burst, buffers, ring_tracks))
+    return not overflow and not rings["overwrites"]
+
+
+def cut_largest_burst(task):
+    case, least, buffers, ring_tracks = task
+    limit, open_ended = largest_passing(lambda burst: clear(case, least, burst, buffers, ring_tracks))
+    return case[0], limit, open_ended
+
+
+def smallest_spacing(task):
+    case, high, burst, buffers, ring_tracks = task
+
+    # bisect between a spacing that overflows and one that does not
+    if not clear(case, high, burst, buffers, ring_tracks):
+        return case[0], None, False
+    low = SEARCH_SPACING
+    if clear(case, low, burst, buffers, ring_tracks):
+        return case[0], low, True
+    while high - low > 1:
+        middle = (low + high) // 2
+        if clear(case, middle, burst, buffers, ring_tracks):
+            high = middle
+        else:
+            low = middle
+    return case[0], high, False
 
 
 def measure(segments, result, frames, period):
@@ -532,27 +667,31 @@ def safe(case, burst, buffers, ring_tracks):
     return True
 
 
+def largest_passing(passes):
+    # scan upward, then bisect below the first failure
+    low = 0
+    for burst in SEARCH_GRID:
+        if not passes(burst):
+            break
+        low = burst
+    else:
+        return low, True
+    high = burst
+    while high - low > 1:
+        middle = (low + high) // 2
+        if passes(middle):
+            low = middle
+        else:
+            high = middle
+    return low, False
+
+
 def largest_safe(task):
     case, buffers, ring_tracks = task
     if not steady(case, SMOOTH_BURST, buffers, ring_tracks)[0]:
         return case[0], 0, False
-
-    # scan upward, then bisect below the first failure
-    low = 0
-    for burst in SEARCH_GRID:
-        if not safe(case, burst, buffers, ring_tracks):
-            break
-        low = burst
-    else:
-        return case[0], low, True
-    high = burst
-    while high - low > 1:
-        middle = (low + high) // 2
-        if safe(case, middle, buffers, ring_tracks):
-            low = middle
-        else:
-            high = middle
-    return case[0], low, False
+    limit, open_ended = largest_passing(lambda burst: safe(case, burst, buffers, ring_tracks))
+    return case[0], limit, open_ended
 
 
 def check(task):
@@ -599,7 +738,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--buffers", type=int, default=SEGMENT_BUFFERS)
     parser.add_argument("--burst", type=int, default=BURST_BOUND, help="burst bound B in symbols")
-    parser.add_argument("--search", action="store_true", help="search the largest safe B and propose one")
+    parser.add_argument("--spacing", type=int, default=SEGMENT_SPACING,
+                        help="segment spacing D, data symbols in the five segments before an opening")
+    parser.add_argument("--search", action="store_true",
+                        help="search the largest safe B and the smallest safe D, and propose B")
     parser.add_argument("--ring-tracks", type=int, choices=(2, 3), default=RING_TRACKS,
                         help="tracks a phase-track ring may hold at once")
     parser.add_argument("--repeat", type=int, default=1, help="run every case this many times longer")
@@ -607,24 +749,41 @@ def main():
     args = parser.parse_args()
     if args.burst is not None and args.burst < 1:
         parser.error("--burst must be at least 1")
+    if not 1 <= args.spacing <= SPACING_SEGMENTS * PILOT_SPACING:
+        parser.error(f"--spacing must be from 1 to {SPACING_SEGMENTS * PILOT_SPACING}")
     began = time.time()
     cases = standard_set(args.repeat)
+    cuts = cut_set()
+    floor = standard_spacing()
 
     with multiprocessing.Pool(args.jobs) as pool:
         limits = {}
+        smallest = {}
+        cut_limits = {}
         if args.search:
             tasks = [(case, args.buffers, args.ring_tracks) for case in cases]
             limits = {name: (limit, open_ended) for name, limit, open_ended in pool.map(largest_safe, tasks)}
-            largest = min(limit for limit, _ in limits.values())
+            tasks = [(case, args.spacing, args.buffers, args.ring_tracks) for case in cuts]
+            cut_limits = {name: (limit, open_ended)
+                          for name, limit, open_ended in pool.map(cut_largest_burst, tasks)}
+            largest = min(limit for limit, _ in list(limits.values()) + list(cut_limits.values()))
             burst = propose(largest)
+            tasks = [(case, floor, burst, args.buffers, args.ring_tracks) for case in cuts]
+            smallest = {name: (least, open_ended) for name, least, open_ended in pool.map(smallest_spacing, tasks)}
         else:
             burst = args.burst
         tasks = [(case, args.buffers, args.ring_tracks, burst) for case in cases]
-        checks = pool.map(check, tasks)
+        checks = pool.map_async(check, tasks, chunksize=1)
+        tasks = [(case, args.spacing, burst, args.buffers, args.ring_tracks) for case in cuts]
+        cut_checks = pool.map_async(cut_run, tasks, chunksize=1)
+        checks = checks.get()
+        cut_checks = cut_checks.get()
 
-    print(f"{args.buffers} segment buffers, {args.ring_tracks} tracks per ring, burst bound B = {burst}")
+    # standard set
+    print(f"{args.buffers} segment buffers, {args.ring_tracks} tracks per ring, burst bound B = {burst}, "
+          f"segment spacing D = {args.spacing}")
     print(f"{'case':16} {'frames':>6} {'peak':>5} {'free':>5} {'slack':>7} {'max B':>6} "
-          f"{'rate':>7} {'Msym/s':>7} {'drift':>6} {'tracks':>6} {'read':>4} {'over':>4}")
+          f"{'rate':>7} {'Msym/s':>7} {'drift':>6} {'tracks':>6} {'read':>4} {'over':>4} {'D':>5}")
     passed = True
     for (name, frames, _, _), (_, good, overflow, peak, slack, rate, drift, rings) in zip(cases, checks):
         limit, open_ended = limits.get(name, (None, False))
@@ -634,32 +793,86 @@ def main():
         rate_text = "-" if rate is None else f"{rate:.4f}"
         speed_text = "-" if rate is None else f"{rate * CLOCK_MHZ:.1f}"
         drift_text = "-" if drift is None else str(drift)
+        window = spacing([length for data_symbols in frames for length in frame_segments(data_symbols)] + [1])
         print(f"{name:16} {len(frames):>6} {peak:>5} {free_text:>5} {slack_text:>7} {limit_text:>6} "
               f"{rate_text:>7} {speed_text:>7} {drift_text:>6} {rings['live']:>6} {rings['read']:>4} "
-              f"{rings['overwrites']:>4}")
+              f"{rings['overwrites']:>4} {window:>5}")
         passed = passed and good and rings["overwrites"] == 0
 
     # track words written over unread words of another track, summed over every case and source
     overwrites = sum(rings["overwrites"] for *_, rings in checks)
     writes = sum(rings["writes"] for *_, rings in checks)
     print(f"track words written {writes}, over an unread word of another track {overwrites}")
+    print(f"standard frames hold at least {floor} data symbols in five successive segments")
+    if floor < args.spacing:
+        print(f"standard frames break the segment spacing D = {args.spacing}")
+        passed = False
+
+    # cut-short set
+    print(f"frames cut short and stretched to D = {args.spacing}")
+    print(f"{'case':16} {'frames':>6} {'peak':>5} {'free':>5} {'slack':>7} {'max B':>6} {'min D':>6} "
+          f"{'tracks':>6} {'read':>4} {'over':>4}")
+    for name, frames, overflow, peak, slack, rings in cut_checks:
+        limit, open_ended = cut_limits.get(name, (None, False))
+        limit_text = "-" if limit is None else (">=" if open_ended else "") + str(limit)
+        least, open_ended = smallest.get(name, (None, False))
+        least_text = "-" if least is None else ("<=" if open_ended else "") + str(least)
+        if name in smallest and least is None:
+            least_text = "none"
+        free_text = "OVF" if overflow else str(args.buffers - peak)
+        slack_text = "-" if slack is None else str(slack)
+        print(f"{name:16} {frames:>6} {peak:>5} {free_text:>5} {slack_text:>7} {limit_text:>6} {least_text:>6} "
+              f"{rings['live']:>6} {rings['read']:>4} {rings['overwrites']:>4}")
+        passed = passed and not overflow and rings["overwrites"] == 0
+
+    # one-symbol frames between full segments
+    segments, result = run(CROWDED_FRAMES, burst, args.buffers, args.ring_tracks, "smooth", 1)
+    crowded = spacing([segment.length for segment in segments])
+    inside = crowded >= args.spacing
+    outcome = "no overflow" if result["overflow"] is None else f"overflow at segment {result['overflow']}"
+    print(f"one-symbol frames: five segments of {crowded} data symbols before an opening, "
+          f"{'inside' if inside else 'outside'} the segment spacing, {outcome}")
+    passed = passed and not (inside and result["overflow"] is not None)
+
+    # interlock streams
     scenario = three_tracks()
     print(f"16APSK normal frames: {scenario['writes']} track words written, {len(scenario['overwrites'])} over an "
           f"unread word, up to {scenario['live']} live tracks and {scenario['read']} tracks read at once in a ring")
     passed = passed and not scenario["overwrites"]
-    bound = interlock()
-    print(f"frames cut short: {bound['writes']} track words written, {len(bound['overwrites'])} over an unread word, "
-          f"writer held {bound['waits']} cycles by the interlock, up to {bound['read']} tracks read at once in a ring")
-    passed = passed and bound["overflow"] is None and not bound["overwrites"] and bound["waits"] > 0
+    streams = (("frames cut short", INTERLOCK_FRAMES, {len(INTERLOCK_FRAMES): INTERLOCK_IDLE}, False),
+               ("frames cut short, spaced", SPACED_INTERLOCK_FRAMES, None, True))
+    for title, frames, idles, spaced in streams:
+        bound = interlock(frames, idles)
+        print(f"{title}: {bound['writes']} track words written, {len(bound['overwrites'])} over an unread word, "
+              f"writer held {bound['waits']} cycles by the interlock, up to {bound['read']} tracks read at once "
+              f"in a ring")
+        print(f"{title}: five segments of {bound['spacing']} data symbols before an opening, "
+              f"{'inside' if bound['spacing'] >= args.spacing else 'outside'} the segment spacing, "
+              f"slack {bound['slack']} cycles")
+        passed = passed and bound["overflow"] is None and not bound["overwrites"] and bound["waits"] > 0
+        if spaced and bound["spacing"] < args.spacing:
+            passed = False
 
+    # searches
     if limits:
-        largest = min(limit for limit, _ in limits.values())
+        standard = min(limit for limit, _ in limits.values())
+        cut = min(limit for limit, _ in cut_limits.values())
+        largest = min(standard, cut)
+        print(f"largest safe B over the standard set: {standard}, over the cut-short set at D = {args.spacing}: {cut}")
         print(f"largest safe B over all cases: {largest}, proposed B: {burst}")
         if largest < MIN_BURST:
             print(f"no burst bound of at least {MIN_BURST} is safe")
             passed = False
         elif largest < 64:
             print(f"largest safe B is below 64")
+    if smallest:
+        if any(least is None for least, _ in smallest.values()):
+            print(f"the cut-short set overflows at D = {floor}, so no segment spacing admits the standard frames")
+            passed = False
+        else:
+            least = max(least for least, _ in smallest.values())
+            print(f"smallest safe D over the cut-short set at B = {burst}: {least}, standard frames {floor}, "
+                  f"margin {floor - least} data symbols ({100 * (floor - least) / least:.1f} %)")
     print(f"{'PASS' if passed else 'FAIL'} in {time.time() - began:.1f} s")
     return 0 if passed else 1
 
