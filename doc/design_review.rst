@@ -167,11 +167,12 @@ freeze.
        the least that frames with pilots give. The model puts the smallest
        safe D at 4,944. The failing case holds 1,444 and is outside the
        contract, where the block sets OVERFLOW and drops the frame. The
-       interlock stream of bench run review holds 4,830 and is now just
-       outside too. The same stream with a last frame of 1,750 meets D and
-       binds in the model (*Carrier recovery block*, section Segment
-       spacing).
+       interlock stream of bench run review ends in a frame of 1,750 data
+       symbols and meets D exactly (*Carrier recovery block*, section
+       Segment spacing).
      - schedule model (model/schedule.py): cut-short set stretched to D,
-       the failing case's stream and the spaced interlock stream. Bench run
-       overflow covers the overflow path. No bench run drives a stream
-       below D into an overflow
+       the failing case's stream and the review run's interlock stream.
+       The vector generator checks D on every bench run, with flush marked
+       below D for its reason. Bench run review binds the interlock within
+       the contract, and bench run overflow covers the overflow path. No
+       bench run drives a stream below D into an overflow

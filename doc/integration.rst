@@ -288,14 +288,17 @@ interface*, section Input contract:
 
 * in any window of ``n`` cycles at most ``n/2 + B`` data symbols, with
   B = 448 data symbols,
+* at least D = 5,040 data symbols in the five segments opened before any
+  segment opens, with segments counted as *Carrier recovery interface*,
+  section Framing, defines them,
 * at least 64 input beats between the ends of two successive references,
 * header runs of 90 symbols and pilot runs of 36.
 
-Input beyond the burst bound can overflow the segment buffers. The macro then
-drops the rest of the frame, sets OVERFLOW and recovers at a later frame
-start. The output carries at most one beat per cycle, and the demapper must
-take every beat. The last segment of a stream is sent when the next header
-arrives or when a flush is written.
+Input beyond the burst bound or below the segment spacing can overflow the
+segment buffers. The macro then drops the rest of the frame, sets OVERFLOW
+and recovers at a later frame start. The output carries at most one beat per
+cycle, and the demapper must take every beat. The last segment of a stream
+is sent when the next header arrives or when a flush is written.
 
 The macro is configured in band. Configuration words on the input write and
 read the constellation table and the status register, and read replies

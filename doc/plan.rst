@@ -893,29 +893,27 @@ last. When the second track is nearly full and its forward pass starts no
 earlier than the new backward pass, the writer reaches those words before
 they are read and waits.
 
-Frames cut short produce this. With frames of 2,590, 1,390, 750 and 1,540
-data symbols, and the whole burst allowance saved up before the last symbol
-of the first segment, ring 0 takes tracks of 1,440, 1,390 and 1,440 symbols.
-The third starts when the first still has two unread words, 31 cycles before
-its last read in the RTL, and the second track's reader has just begun. The
-schedule model holds the writer for 533 cycles on this stream, and in the
-RTL the interlock holds 198 injections of backward slot 0, about 600 cycles.
-Both forward slots read ring 0 at once for 168 cycles, so the compare
-against the second reader is exercised as well. With the write permission of
-``cr_track_ring`` tied high, the bench run review fails on a symbol of the
-second track. The interlock therefore guards the track contents whenever the
-placement rule misjudges which older track is read first, at any rate of
-either pass.
+Frames cut short produce this within the input contract. Bench run review
+sends frames of 2,590, 1,390, 750 and 1,750 data symbols and saves the whole
+burst allowance before the last symbol of the first segment. Ring 0 then
+takes tracks of 1,440, 1,390 and 1,440 symbols. In the RTL the third starts
+when the first still has two unfetched words, 54 cycles before the last of
+them is fetched, and the second track's reader has fetched two words. Both
+forward slots then fetch from ring 0 at once for 87 cycles, so the compare
+against the second reader is exercised as well. The schedule model holds the
+writer for 533 cycles on this stream, and in the RTL the interlock holds 198
+injection turns of backward slot 0 (594 cycles). With the write permission
+of ``cr_track_ring`` tied high, the bench run review fails on symbol 1,300
+of the second track. The interlock therefore guards the track contents
+whenever the placement rule misjudges which older track is read first, at
+any rate of either pass.
 
-This stream of bench run review lies just outside the input contract. The
-five segments ahead of its closing frame hold 4,830 data symbols, 210 fewer
-than the segment spacing requires (section Segment spacing). Its closing
-frame follows 2,000 idle cycles, which give it 2,056 cycles of slack in the
-schedule model (56 without them), so it does not overflow. With a last
-frame of 1,750 data symbols instead of 1,540 the stream meets the segment
-spacing exactly, and the schedule model holds the writer for the same 533
-cycles. The interlock therefore binds on input within the contract as well,
-but that form of the stream has been run in the model only, not on the RTL.
+The last frame's tail of 310 data symbols puts exactly D = 5,040 data
+symbols into the five segments ahead of the closing frame, so the stream
+keeps the segment spacing (section Segment spacing). The tail comes after
+the three tracks of ring 0 and does not change the hold. The closing frame
+follows 2,000 idle cycles, which give 2,476 cycles of slack in the schedule
+model (476 without them).
 
 The margin of this stimulus is small. A change of more than about 30
 cycles in the relative timing of the backward and forward passes can let
@@ -957,14 +955,14 @@ three tracks per ring, are given below. They are the output of
 adds the searches for the largest safe B and the smallest safe segment
 spacing D (about 2 minutes). The run fails with five segment buffers
 (``--buffers 5``) or with B = 2000 (``--burst 2000``), because the buffers
-then overflow. The run also feeds the two streams of frames cut short that
-are described in section Phase-track rings, the one of bench run review with
-its idle cycles and the one that meets the segment spacing. It fails unless
-the interlock holds the writer on both and no track word is written over an
-unread word. The model's own lines for them::
+then overflow. The run also feeds the stream of frames cut short of bench
+run review, with its idle cycles (section Phase-track rings). It fails
+unless that stream keeps the segment spacing, the interlock holds the writer
+and no track word is written over an unread word. The model's own lines for
+it::
 
-    frames cut short: 627 track words written, 0 over an unread word, writer held 533 cycles by the interlock, up to 2 tracks read at once in a ring
-    frames cut short, spaced: 648 track words written, 0 over an unread word, writer held 533 cycles by the interlock, up to 2 tracks read at once in a ring
+    frames cut short: 648 track words written, 0 over an unread word, writer held 533 cycles by the interlock, up to 2 tracks read at once in a ring
+    frames cut short: five segments of 5040 data symbols before an opening, inside the segment spacing, slack 2476 cycles
 
 
 .. list-table:: Schedule model at B = 448
@@ -1115,12 +1113,16 @@ fails, because a random stream of the set then overflows::
 
 On the stream of one-symbol frames the frame after the second full segment
 overflows at its first data symbol. The block sets OVERFLOW and drops that
-frame, as *Carrier recovery interface*, section Overflow, specifies. Bench
-run review (4,830 data symbols, section Phase-track rings) and bench run
-flush, whose five segments around a one-symbol frame closed by a flush hold
-4,611, also open segments below D. The model gives the review stream 2,056
-cycles of slack, and flush is a strict run whose final status read would
-show an overflow. No bench run drives a stream below D into an overflow.
+frame, as *Carrier recovery interface*, section Overflow, specifies.
+
+The vector generator (``model/make_cases.py``) counts the segments of every
+bench run by the rules of *Carrier recovery interface*, section Framing, and
+stops if its count differs from the reference model's or if a run opens a
+segment below D. A run may fall below D only when it is marked with its
+reason. Bench run flush is the only one. Its five segments around a
+one-symbol frame closed by a flush hold 4,611 data symbols, and it is a
+strict run whose final status read would show an overflow. No bench run
+drives a stream below D into an overflow.
 
 
 Memories

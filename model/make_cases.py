@@ -6,6 +6,7 @@ import time
 from model.carrier_model import CarrierModel, format_items
 from model.dvbs2 import (BURST_BOUND, OPCODE_FLUSH, OPCODE_IGNORED, OPCODE_WRITE, TAG_CONFIG, Channel, Stream,
                          burst_excess, config_header, data_symbol_count, fill)
+from model.schedule import PILOT_SPACING, SEGMENT_SPACING, SPACING_SEGMENTS
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 TAIL = 30000
@@ -23,6 +24,7 @@ class Case:
         self.measure = None
         self.require = []
         self.overflow_frame = None
+        self.below_spacing = None
         self.model = None
 
 
@@ -238,8 +240,11 @@ def case_flush():
     frame(stream, 3, "short")
     stream.flush()
     stream.read(0, STATUS)
-    return Case("flush", "flush right after a header that closes a segment, flush in mid segment, flush during "
+    case = Case("flush", "flush right after a header that closes a segment, flush in mid segment, flush during "
                 "a closing pilot block, stream ending with a flush", stream)
+    case.below_spacing = ("a flush right behind a header closes a one-symbol segment, and the strict run "
+                          "fails on any segment lost to an overflow")
+    return case
 
 
 # overflow
@@ -376,13 +381,15 @@ def case_review():
     # ring 0 takes a 1,440-symbol track, one of 1,390 and one of 1,440, and the third starts while the
     # first still has unread words. it is then placed past the end of the second and must wait for that
     # track's reader, while both forward slots read ring 0. the frames are cut short of their standard
-    # length, and the saved burst carries the next two segments in fast enough to queue behind the first
+    # length, and the saved burst carries the next two segments in fast enough to queue behind the first.
+    # the last frame's tail of 310 symbols puts exactly 5,040 data symbols, the segment spacing, into the
+    # five segments before the closing frame
     stream.idle(12000)
     stream.reset(RESET_CYCLES)
     cut = [frame(stream, 3, "normal", inserts={1439: [fill()]}, truncate=1440 + 1150),
            frame(stream, 3, "normal", truncate=1390),
            frame(stream, 3, "normal", truncate=750),
-           frame(stream, 3, "normal", truncate=1540)]
+           frame(stream, 3, "normal", truncate=1440 + 310)]
     stream.idle(2000)
     terminate(stream, 3)
     case = Case("review", "a frame start between the words of a write, frames after power-up and after a reset "
@@ -431,6 +438,77 @@ def reference_spacing(lines):
     return fewest
 
 
+def segment_spacing(lines, table_entries):
+    """Fewest data symbols in the five segments before an opening, and the number of segments opened."""
+    lengths = []
+    fewest = None
+    openings = 0
+    in_frame = False
+    discarded = False
+    run = None
+    segment_open = False
+    pending_write = False
+    for rst_n, valid, data, user in lines:
+        if not rst_n:
+            lengths = []
+            in_frame = False
+            run = None
+            segment_open = False
+            pending_write = False
+            continue
+        if not valid:
+            continue
+        tag = user & 0xF
+
+        # configuration words, a flush closes the open segment
+        if tag == TAG_CONFIG:
+            if pending_write:
+                pending_write = False
+            elif data >> 18 == OPCODE_WRITE:
+                pending_write = True
+            elif data >> 18 == OPCODE_FLUSH:
+                in_frame = False
+                run = None
+                segment_open = False
+            continue
+        start = tag == 0x5
+        if not (start or tag in (0x0, 0x2)):
+            continue
+        if not (in_frame or start):
+            continue
+
+        # end of a reference run, which closes the open segment
+        if run is not None and (tag != 0x2 or run == "header"):
+            if run == "header" and discarded:
+                in_frame = False
+            run = None
+            segment_open = False
+            if not (in_frame or start):
+                continue
+
+        if start:
+            in_frame = True
+            discarded = (user >> 4) & 0x1F >= table_entries
+            run = "header"
+        elif tag == 0x2:
+            if run is None:
+                run = "pilot"
+        elif not segment_open:
+            if len(lengths) >= SPACING_SEGMENTS:
+                held = sum(lengths[-SPACING_SEGMENTS:])
+                fewest = held if fewest is None else min(fewest, held)
+            lengths.append(1)
+            segment_open = True
+            openings += 1
+        elif lengths[-1] == PILOT_SPACING:
+            # over-long cut
+            in_frame = False
+            segment_open = False
+        else:
+            lengths[-1] += 1
+    return fewest, openings
+
+
 def write_case(case, table_entries, folder):
     lines, meta, marks, wasted = case.stream.schedule()
     window = None
@@ -452,6 +530,24 @@ def write_case(case, table_entries, folder):
     spacing = reference_spacing(lines)
     if spacing is not None and spacing < 64:
         raise RuntimeError("%s: two references end %d beats apart" % (case.name, spacing))
+
+    # segment spacing. the framing rules are read here as well as in the model, so the two counts of
+    # openings must agree
+    held, openings = segment_spacing(lines, table_entries)
+    if openings != model.segment_count:
+        raise RuntimeError("%s: %d segments opened, the model opens %d"
+                           % (case.name, openings, model.segment_count))
+    if held is None:
+        raise RuntimeError("%s: no segment opens after five others" % case.name)
+    if case.below_spacing is None and held < SEGMENT_SPACING:
+        raise RuntimeError("%s: %d data symbols in the five segments before an opening, below D = %d"
+                           % (case.name, held, SEGMENT_SPACING))
+    if case.below_spacing is not None:
+        if held >= SEGMENT_SPACING:
+            raise RuntimeError("%s: marked as below the segment spacing, but holds %d data symbols"
+                               % (case.name, held))
+        print("%s: %d data symbols in the five segments before an opening, below D = %d: %s"
+              % (case.name, held, SEGMENT_SPACING, case.below_spacing))
 
     header = ["# generated by model/make_cases.py, do not edit by hand",
               "# %s: %s" % (case.name, case.text),
@@ -478,8 +574,9 @@ def write_case(case, table_entries, folder):
     symbols = sum(1 for item in items if item[0] == "S")
     replies = sum(1 for item in items if item[0] == "R")
     data = sum(1 for line in lines if line[0] and line[1] and line[3] & 0xF == 0)
-    print("%-9s %7d lines %7d data %7d symbols %3d replies  excess %5.1f  spacing %4d  %6.1f kB %6.1f kB"
-          % (case.name, len(lines), data, symbols, replies, excess, spacing,
+    print("%-9s %7d lines %7d data %7d symbols %3d replies  excess %5.1f  spacing %4d  segments %4d  "
+          "%6.1f kB %6.1f kB"
+          % (case.name, len(lines), data, symbols, replies, excess, spacing, held,
              os.path.getsize(in_path) / 1e3, os.path.getsize(exp_path) / 1e3))
     return lines, meta, wasted
 

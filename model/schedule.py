@@ -76,16 +76,14 @@ SEGMENT_SPACING = 5040
 SPACING_SEGMENTS = 5
 SEARCH_SPACING = 1440
 
-# Frames cut after 2,590, 1,390, 750 and 1,540 data symbols, with the allowance saved up before the last
+# Frames cut after 2,590, 1,390, 750 and 1,750 data symbols, with the allowance saved up before the last
 # symbol of the first segment. Ring 0 then takes tracks of 1,440, 1,390 and 1,440 symbols, and the third
-# starts while the first is still being read, so the bench run review makes the interlock bind. Its closing
-# frame follows 2,000 idle cycles, and without them the stream keeps only 56 cycles of slack.
-INTERLOCK_FRAMES = (1440 + 1150, 1390, 750, 1540)
+# starts while the first is still being read, so the bench run review makes the interlock bind. The last
+# frame's tail of 310 symbols meets the segment spacing exactly, and the closing frame follows 2,000 idle
+# cycles as in the bench run.
+INTERLOCK_FRAMES = (1440 + 1150, 1390, 750, 1440 + 310)
 INTERLOCK_SAVE = 1439
 INTERLOCK_IDLE = 2000
-
-# The same stream with a last segment of 310 symbols meets the segment spacing exactly and still binds.
-SPACED_INTERLOCK_FRAMES = (1440 + 1150, 1390, 750, 1440 + 310)
 
 # four one-symbol frames between two full segments
 CROWDED_FRAMES = (1440, 1, 1, 1, 1, 1440)
@@ -839,19 +837,14 @@ def main():
     print(f"16APSK normal frames: {scenario['writes']} track words written, {len(scenario['overwrites'])} over an "
           f"unread word, up to {scenario['live']} live tracks and {scenario['read']} tracks read at once in a ring")
     passed = passed and not scenario["overwrites"]
-    streams = (("frames cut short", INTERLOCK_FRAMES, {len(INTERLOCK_FRAMES): INTERLOCK_IDLE}, False),
-               ("frames cut short, spaced", SPACED_INTERLOCK_FRAMES, None, True))
-    for title, frames, idles, spaced in streams:
-        bound = interlock(frames, idles)
-        print(f"{title}: {bound['writes']} track words written, {len(bound['overwrites'])} over an unread word, "
-              f"writer held {bound['waits']} cycles by the interlock, up to {bound['read']} tracks read at once "
-              f"in a ring")
-        print(f"{title}: five segments of {bound['spacing']} data symbols before an opening, "
-              f"{'inside' if bound['spacing'] >= args.spacing else 'outside'} the segment spacing, "
-              f"slack {bound['slack']} cycles")
-        passed = passed and bound["overflow"] is None and not bound["overwrites"] and bound["waits"] > 0
-        if spaced and bound["spacing"] < args.spacing:
-            passed = False
+    bound = interlock(INTERLOCK_FRAMES, {len(INTERLOCK_FRAMES): INTERLOCK_IDLE})
+    inside = bound["spacing"] >= args.spacing
+    print(f"frames cut short: {bound['writes']} track words written, {len(bound['overwrites'])} over an unread "
+          f"word, writer held {bound['waits']} cycles by the interlock, up to {bound['read']} tracks read at once "
+          f"in a ring")
+    print(f"frames cut short: five segments of {bound['spacing']} data symbols before an opening, "
+          f"{'inside' if inside else 'outside'} the segment spacing, slack {bound['slack']} cycles")
+    passed = passed and inside and bound["overflow"] is None and not bound["overwrites"] and bound["waits"] > 0
 
     # searches
     if limits:

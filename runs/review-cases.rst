@@ -1,5 +1,5 @@
 Second review cases: packet split by a frame start, three live tracks, table after reset
-======================================================================================
+========================================================================================
 
 Three cases from a second review of the specification were each run on the
 design as it stood (commit 8ebeaeb). All three held, so the RTL was not
@@ -58,15 +58,93 @@ RTL or the model, outside the repository:
      - ``track words written 905256, over an unread word of another track
        8322`` and ``FAIL``
 
+Interlock stimulus within the segment spacing
+---------------------------------------------
+
+The segment spacing added to the input contract (*Carrier recovery
+interface*, section Input contract) put the frames cut short of bench run
+review outside the contract. The five segments before its closing frame held
+4,830 data symbols, 210 fewer than D = 5,040. The last cut frame was
+lengthened from 1,540 to 1,750 data symbols, and its tail of 310 brings those
+five segments to exactly 5,040. The three frames before it, which set up the
+three tracks of ring 0, are unchanged, and so are the 2,000 idle cycles ahead
+of the closing frame. The schedule model's copy of the stream was changed
+with it. Regenerating the vectors changed review.in and review.exp only, and
+``make check-vectors`` passes.
+
+The vector generator now checks the segment spacing of every bench run and
+stops below D unless the run is marked with its reason. Flush is the one
+marked run (4,611 data symbols). Fed the old stream through a wrapper that
+changes the last cut back to 1,540, it stops::
+
+    RuntimeError: review: 4830 data symbols in the five segments before an opening, below D = 5040
+
+With the old stream the schedule model fails as well::
+
+    frames cut short: five segments of 4830 data symbols before an opening, outside the segment spacing, slack 2056 cycles
+    FAIL in 11.2 s
+
+The bench does not report the hold. It was counted by a top module around
+the testbench, kept outside the repository, which counts the turns of
+backward slot 0 in which ``cr_read_path`` has a full word to inject and the
+ring withholds write permission. For the tied-high run a copy of the RTL had
+``write_ok`` of ``cr_track_ring`` set to 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Last frame 1,540 (before)
+     - Last frame 1,750 (after)
+   * - Data symbols in the five segments before the closing frame
+     - 4,830
+     - 5,040
+   * - Schedule model, writer held by the interlock
+     - 533 cycles
+     - 533 cycles
+   * - Schedule model, slack
+     - 2,056 cycles
+     - 2,476 cycles
+   * - RTL, injection turns of backward slot 0 held
+     - 198 (594 cycles, 64,032 to 64,625)
+     - 198 (594 cycles, 64,032 to 64,625)
+   * - RTL, both forward slots fetching from ring 0
+     - 87 cycles
+     - 87 cycles
+   * - Bench run review (Verilator)
+     - ``BENCH PASS`` (seed 1)
+     - ``BENCH PASS`` (seeds 1 to 3)
+   * - Bench run review, write permission tied high
+     - ``BENCH FAIL``
+     - ``BENCH FAIL``
+
+Tied high, both streams fail at the same symbol, number 1,300 of the
+1,390-symbol second track::
+
+    cycle 64458: symbol tdata 1811a tuser 0c8, expected line 21190: S 368cb 0c8 7 19
+    BENCH FAIL
+
+The sign-off bench on the new vectors passes all twelve runs::
+
+    PASS  bench        15 of 15 items passed, 54 s
+
+Icarus was not run on the new vectors. The earlier figures of 168 cycles in
+which both forward slots read ring 0, and of 31 cycles between the start of
+the third track and the last read of the first, were not reproduced. Counted
+as above, both slots fetch from ring 0 at once for 87 cycles, both hold a
+ring 0 job at once for 171 cycles, and the third track starts 54 cycles
+before the last fetch of the first.
+
 Weaknesses found and not yet answered:
 
 - The ring interlock binds in the bench run review, on frames cut short
-  after a reset, and with its write permission tied high that run fails.
-  It has not bound on standard frames.
-- Both forward slots read tracks of ring 0 at once for 168 cycles in the
-  same run, so the compare against the second reader is exercised.
-- Frames cut short within the written input contract can overflow the six
-  segment buffers (README, open items).
+  after a reset and within the input contract, and with its write
+  permission tied high that run fails. It has not bound on standard frames.
+- Both forward slots fetch from ring 0 at once for 87 cycles in the same
+  run, so the compare against the second reader is exercised.
+- Bench run flush falls below the segment spacing (4,611 data symbols).
+  It is a strict run, so an overflow would fail it, but no bench run drives
+  a stream below D into an overflow (review row R16).
 - An entry is written one register at a time, so a frame start between two
   writes to one entry uses a mix of old and new registers. This is the
   specified outcome (*Carrier recovery interface*, section Requests that
