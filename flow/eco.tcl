@@ -63,8 +63,11 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss } {
   }
 
   global_route -start_incremental
+  # repair_design judges slew on its own global-route estimate, not on the extracted parasitics read
+  # above, and that estimate runs low on long scan_en nets: at a margin of 10, route-13 kept 38 SE
+  # pins at 322 to 337 ps against the 320 ps limit
   if { $electrical_miss } {
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design -slew_margin 30 -cap_margin 10
   }
   if { $setup_miss } {
     # sizing only, since rebuffering needs global routes that a routed database no longer has
