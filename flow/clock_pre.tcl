@@ -11,13 +11,15 @@ proc centre {inst} {
 }
 
 # halve a list of {item x y} across its longer side until no part holds more than size items, nor
-# more than half of them while it spans more than span database units
+# more than half of them while it spans more than span database units, nor spans more than twice span
 proc split_groups {items size {span inf}} {
     set xs [lmap item $items {lindex $item 1}]
     set ys [lmap item $items {lindex $item 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $items] <= $size && ([llength $items] <= $size / 2 || max($width, $height) <= $span)} {
+    set extent [expr {max($width, $height)}]
+    if {[llength $items] == 1 || ([llength $items] <= $size && $extent <= 2 * $span \
+            && ([llength $items] <= $size / 2 || $extent <= $span))} {
         return [list $items]
     }
     set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
@@ -27,7 +29,9 @@ proc split_groups {items size {span inf}} {
 }
 
 # every clock gate is cloned so that each copy clocks one group of at most 24 nearby registers from
-# the group's centre, and a group of more than 12 is halved again while it spans more than 20 um.
+# the group's centre, and a group of more than 12 is halved again while it spans more than 20 um,
+# any group while it spans more than 40 um. In route-13 a copy over ten registers, two of them 70 um
+# from the rest, gave those two 59.8 ps of clock slew at TT against the limit of 60.
 # A gate over 126 registers along a macro edge was 86 ps slower to its registers than one over 16
 # in a row. The copies are SLVT, like the tree's buffers, so that a copy and a leaf buffer of the
 # same level stay matched from SS to FF.
