@@ -29,9 +29,10 @@ foreach corner $::env(CORNERS) {
 }
 report_slack before
 
-# a hold miss is repaired to this margin in ps. On route-7 the flow read FF hold at -48.69 ps and
-# sign-off -48.7, and SS setup at -182.26 against -182, so the margin covers rounding alone
-set hold_margin 5
+# a hold miss is repaired to this margin in ps. The flow's reading equals sign-off's (route-13: FF
+# hold +3.383 ps in both), but the stage's own rerouting moves it: in route-13 the repair of slew
+# alone took FF hold from +10.0 to +3.4 ps on a scan link between two wrappers
+set hold_margin 15
 
 set setup_miss [expr {[sta::worst_slack -max] < 0}]
 set hold_miss [expr {[sta::worst_slack -min] < $hold_margin}]
