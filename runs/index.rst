@@ -326,3 +326,23 @@ the clock tree.
      - 180 after 16 passes (stopped), all RECTONLY on the M5 clock trunk
      - 44,008 (423.36 x 103.95)
      - route-12.rst
+   * - route-13
+     - c6cd2ef clone, pulled to 4ad66d4 before the power grid and clock stages
+     - ``make signoff`` from an empty build folder: routed to completion, ECO, GDS, views, whole sign-off
+     - +13.5 at SS, sign-off
+     - 0
+     - +3.4 at FF, sign-off
+     - 0
+     - 0 beyond the stock rules (93 of 462 windows); router 0 after 6 passes
+     - 43,782 (414.72 x 105.57)
+     - route-13.rst
+   * - place-5
+     - 4ad66d4 with stream pins at 0.96 um
+     - detailed placement (exp17, 3 threads)
+     - -44.5
+     - -7,102
+     - not judged
+     - not routed
+     - not run
+     - 43,782
+     - place-5.rst
