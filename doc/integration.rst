@@ -8,10 +8,13 @@ the macro unchanged. The outline is 414.72 x 105.57 um, with the long edges
 north and south. Signals use M1 to M7 inside the macro, and M8 and M9 carry
 power.
 
-The figures in these notes come from run route-7, the layout that the flow of
-commit 04c837d gives. Its detailed routing is unfinished and the macro is not
-signed off, so they are not the release figures. Every figure below that
-rests on the typical-only timing view of the SRAM macros is an estimate.
+The figures in these notes come from run route-13, a ``make signoff`` from a
+clean checkout whose layout is that of the flow of commit 4ad66d4. Route-13
+routes to zero violations, but the macro is not signed off (section Sign-off
+of route-13). The flow has changed since then, and the release layout may be
+a later run with other figures. Every figure that rests on the typical-only
+timing view of the SRAM macros, or on the 2 mW assumed for each of them in
+the power analysis, is an estimate.
 
 
 Hand-off views
@@ -20,8 +23,8 @@ Hand-off views
 ``make views`` writes the views from the final database into
 ``build/flow/views/``. A view is written again only when the content of the
 final layout, the mode constraints or the scripts that write it changes.
-Each OpenROAD session reads the whole layout, so two sessions at once
-(``make -j2 views``) are enough, and the target then takes about 4 minutes.
+Each OpenROAD session reads the whole layout, and two sessions at once
+(``make -j2 views``) are enough.
 
 .. list-table::
    :header-rows: 1
@@ -48,27 +51,31 @@ Each OpenROAD session reads the whole layout, so two sessions at once
 
 The LEF, the three Liberty files and the pin order are also committed under
 ``views/``. ``make views-commit`` copies the rebuilt views over them, and
-sign-off holds the committed views equal to the rebuilt ones.
+sign-off holds the committed views equal to the rebuilt ones. The committed
+files are still those of route-7 and do not match these notes. In route-13
+the LEF and the three Liberty files therefore differed from the rebuilt
+views, and only the pin order file was equal. The committed views must be
+brought up to date with ``make views-commit`` on the release layout before
+they are handed over.
 
 The Liberty views are written by ``write_timing_model`` in one session for
 each corner, because with several corners loaded the fast view took the slow
 corner's clock to output. They model the functional mode, with ``scan_en``
-held at 0, so ``scan_en`` has no arc. Each input has a setup and a hold arc
-to the rising edge of ``clk_core``, each output a clock-to-output table over
-its load, and ``clk_core`` its earliest and latest clock tree path. The
-clock-to-output tables give the late arrival alone. The early arrival is not
-in the models, so a hold check at the chip on an output of the macro is
-optimistic by the difference between the two. The models carry no derate and
-no clock uncertainty, so the chip applies its own.
+held at 0, and ``scan_en`` has no arc. Each other input has a setup and a
+hold arc to the rising edge of ``clk_core``, each output a clock-to-output
+table over its load, and ``clk_core`` its earliest and latest clock tree
+path. The clock-to-output tables give the late arrival alone. The early
+arrival is not in the models, and a hold check at the chip on an output of
+the macro is optimistic by the difference between the two. The models carry
+no derate and no clock uncertainty, and the chip applies its own.
 
 The models are written from the constraints of the ``func`` mode with the
 data inputs driven by ``BUFx4_ASAP7_75t_L``. The clock port has no driving
 cell in them, because ``write_timing_model`` would count its delay into every
-arc. The clock tree paths therefore start at the pin with a sharp edge, and
-their latest arrival reads 11 ps (FF) to 27 ps (SS) less than the clock
-report below, which drives the pin with the same buffer.
+arc. The clock tree paths therefore start at the pin with a sharp edge
+(section Clock).
 
-The kit's extraction rules hold a single process corner, so the three SPEF
+The kit's extraction rules hold a single process corner, and the three SPEF
 files come from one extraction and are equal. The SDC files source the
 sign-off command's ``/opt/signoff/sdc.tcl``, which sets the port delays
 against the mean clock arrival at the registers.
@@ -79,7 +86,7 @@ each, under the conditions of the models. The outputs are read at the
 specification's 4 fF, to which the chip adds the pin capacitance that the
 Liberty gives. An arc may differ by at most 5 ps.
 
-.. list-table:: Model agreement on route-7
+.. list-table:: Model agreement on route-13
    :header-rows: 1
 
    * - Corner
@@ -88,20 +95,21 @@ Liberty gives. An arc may differ by at most 5 ps.
      - Worst arc
    * - SS
      - 240
-     - −0.76 ps
-     - clock to ``m_axis_tdata[14]``, rising
+     - −0.87 ps
+     - clock to ``m_axis_tdata[5]``, rising
    * - TT
      - 240
-     - −0.70 ps
-     - clock to ``m_axis_tdata[14]``, rising
+     - −0.85 ps
+     - clock to ``m_axis_tdata[5]``, rising
    * - FF
      - 240
-     - −0.66 ps
-     - clock to ``m_axis_tdata[15]``, rising
+     - −0.80 ps
+     - clock to ``m_axis_tdata[5]``, rising
 
 ``make views-check`` also runs the pin order and abutment checks below, and
-``make views-faults`` runs each of the three checks on a deliberately broken
-copy and fails unless each of them fails.
+all three passed on route-13. ``make views-faults`` runs each of the three
+checks on a deliberately broken copy and fails unless each of them fails. It
+is not part of ``make signoff`` and was not run on route-13.
 
 
 Pin order
@@ -118,9 +126,10 @@ pin, west to east along the north edge and then along the south edge:
 The fields are the pin, its edge, its layer, the offset of its centre from
 the south-west corner along the edge and its width, in um.
 ``scripts/check_pin_order.py`` holds the file to the LEF and to the rules
-below.
+below. The file of route-13 has 81 signal pins, 49 on the north edge and 32
+on the south edge, and is equal to the committed one.
 
-.. list-table::
+.. list-table:: Pin positions on route-13
    :header-rows: 1
 
    * - Pins
@@ -158,28 +167,52 @@ Abutment
 --------
 
 The copies abut at their east and west edges and share one strap pattern.
-The M9 straps are vertical, 1.6 um wide, with VDD and VSS each on a pitch of
-8.64 um, and the outline width is 48 of those pitches. The first VSS strap
-lies 0.64 um from the west edge and the last VDD strap ends 2.08 um from the
-east edge, so the straps of the next copy continue on the same pitch across
-the seam. The M8 straps are horizontal on the same pitch and lie at the
-same heights in every copy.
+The supply straps are 1.6 um wide, with VDD and VSS each on a pitch of
+8.64 um, and the outline width is 48 of those pitches. The straps of the
+next copy therefore continue on the same pitch across the seam.
+
+.. list-table:: Supply straps on route-13
+   :header-rows: 1
+   :widths: 12 10 10 68
+
+   * - Net
+     - Layer
+     - Straps
+     - Position
+   * - ``VSS``
+     - M9
+     - 48
+     - Vertical. The first begins 0.640 um from the west edge and the last
+       ends 6.400 um from the east edge.
+   * - ``VDD``
+     - M9
+     - 48
+     - Vertical. The first begins 4.960 um from the west edge and the last
+       ends 2.080 um from the east edge.
+   * - ``VSS``
+     - M8
+     - 12
+     - Horizontal, from 0.640 um above the south edge. Each runs from the
+       west edge to the east edge.
+   * - ``VDD``
+     - M8
+     - 12
+     - Horizontal, from 4.960 um above the south edge. Each runs from the
+       west edge to the east edge.
+
+The M8 straps lie at the same heights in every copy and meet those of the
+neighbouring copy at the seam. Across the seam the M9 straps of both nets
+step by 8.640 um.
 
 Apart from the straps nothing lies within the kit's spacing of a side edge
 (the largest spacing of each layer in the technology LEF: 0.018 um on M1 to
-M3, 0.072 um on M4 to M7, 1 um on M8 and M9). The cells and the rails begin
-1.08 um inside the outline. The LEF obstructs M1 to M7 from 0.64 um to
-413.64 um across the full height, and leaves M8 and M9 free beside the
-supply pins.
+M3, 0.072 um on M4 to M7, 1 um on M8 and M9), and no pin lies on or near a
+side edge. The cells and the rails begin 1.08 um inside the outline. The
+LEF obstructs M1 to M7 over the whole outline and has no obstruction on M8
+and M9, which hold only the supply pins.
 
-``scripts/check_abutment.py`` checks these rules on the final database.
-On route-7 it fails on the M8 straps. They stop short of the side edges
-at different distances (VDD 1.512 um from the west edge and 2.080 um from
-the east edge, VSS 0.640 um and 2.880 um), so the M8 straps of neighbouring
-copies leave gaps of 3.592 and 3.520 um at the seam and do not join there.
-The gaps are wider than the spacing rule, and each copy's M8 grid is joined
-to its M9 straps. A copy with the M8 straps drawn to both side edges passes
-the check.
+``scripts/check_abutment.py`` checks these rules on the final database, and
+route-13 passes it.
 
 
 Clock
@@ -194,9 +227,9 @@ to 80 ps at SS, TT and FF. The chip balances the eight copies to the mean
 clock arrival at their registers, and the port budgets count from that mean,
 so the insertion delay is not charged to the ports a second time. Because the
 copies are identical, they reach their mean arrival together at each corner,
-and the spread between corners is what the chip's own tree must follow.
+and the spread between corners is what the chip's tree must follow.
 
-.. list-table:: Clock at the flip-flops on route-7, pin driven by ``BUFx4_ASAP7_75t_L``
+.. list-table:: Clock at the flip-flops on route-13, pin driven by ``BUFx4_ASAP7_75t_L``
    :header-rows: 1
 
    * - Corner
@@ -204,38 +237,57 @@ and the spread between corners is what the chip's own tree must follow.
      - Mean
      - Latest (insertion)
      - Skew
-     - Liberty tree paths, undriven pin
+     - SRAM clock pins
    * - SS
-     - 339.2 ps
-     - 385.3 ps
-     - 449.4 ps
-     - 110.2 ps
-     - 300.1 to 422.4 ps
+     - 222.3 ps
+     - 247.0 ps
+     - 277.4 ps
+     - 55.1 ps
+     - 144.9 to 157.2 ps
    * - TT
-     - 261.6 ps
-     - 301.5 ps
-     - 361.2 ps
-     - 99.6 ps
-     - 235.0 to 344.2 ps
+     - 178.8 ps
+     - 200.8 ps
+     - 227.1 ps
+     - 48.3 ps
+     - 121.6 to 133.8 ps
    * - FF
-     - 217.2 ps
-     - 253.4 ps
-     - 310.5 ps
-     - 93.2 ps
-     - 198.0 to 299.3 ps
+     - 156.1 ps
+     - 177.1 ps
+     - 202.4 ps
+     - 46.3 ps
+     - 110.0 to 122.3 ps
 
-The first five columns are the clock report's (``scripts/clock_report.tcl``)
-and the last gives the Liberty's earliest and latest clock tree paths of the
-rising edge. Route-7 misses the insertion limit at SS and TT and the skew
-limit at every corner. Between FF and SS the mean arrival moves by 131.9 ps
-and the latest by 138.9 ps.
+The figures are those of the clock report (``scripts/clock_report.tcl``),
+which takes the late arrival with propagated clocks and no derate over the
+16,821 flip-flops. The SRAM clock pins are clocked early by design and are
+shown apart. Route-13 is within both limits at every corner. Between FF and
+SS the mean arrival moves by 69.9 ps and the latest by 75.0 ps.
 
-The flow now builds the clock tree from a spine along the strip. On route-11,
-a layout of that tree with one routing pass and a die 8.64 um wider than the
-frozen outline, the clock report reads 273.1, 222.5 and 197.0 ps at SS, TT
-and FF for the latest register, with 59.6, 48.7 and 44.1 ps of spread, and
-the SRAM clock pins 148.5 to 158.8 ps at SS. These are not the release
-figures either.
+.. list-table:: ``clk_core`` in the Liberty views of route-13, undriven pin
+   :header-rows: 1
+
+   * - Corner
+     - Earliest tree path
+     - Latest tree path
+     - Pin capacitance
+   * - SS
+     - 132.4 ps
+     - 269.3 ps
+     - 2.59 fF
+   * - TT
+     - 112.4 ps
+     - 221.5 ps
+     - 2.79 fF
+   * - FF
+     - 102.6 ps
+     - 198.4 ps
+     - 3.09 fF
+
+The tree paths are those of the rising edge over every clock sink, the SRAM
+clock pins included, and the earliest path is that of an SRAM clock pin. The
+model agreement check found the same paths in the extracted block. Because
+the pin has no driver in the models, the latest path reads 4.0 ps (FF) to
+8.1 ps (SS) less than the clock report.
 
 .. list-table:: Port timing
    :header-rows: 1
@@ -257,11 +309,38 @@ figures either.
      - 8 ps, 27 ps
 
 The delays count from the clock edge at the mean register arrival. An input
-must therefore be stable 400 ps after that edge at the latest, and an output
-is valid 360 ps before the next one. Ports are timed with a
-``BUFx4_ASAP7_75t_L`` driver and a 4 fF load. The first input register and
-the last output register sit at their pins, and no logic follows the output
-registers.
+must therefore be valid no later than 400 ps after that edge, and an output
+is valid 360 ps before the next one. The minimum delays are 0 in both
+directions. Ports are timed with a ``BUFx4_ASAP7_75t_L`` driver and a 4 fF
+load. The first input register and the last output register sit at their
+pins, and no logic follows the output registers.
+
+Sign-off takes its mean arrival midway between the early and the late
+latency of each register under the 5 % OCV derate. On route-13 it lies 3.8
+(FF) to 6.1 ps (SS) below the mean of the clock report.
+
+.. list-table:: Port registers against the mean arrival on route-13
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival (sign-off)
+     - Largest offset of the 78 port registers
+     - Limit (``func``)
+   * - SS
+     - 240.9 ps
+     - 13.7 ps
+     - 45.45 ps
+   * - TT
+     - 196.3 ps
+     - 13.7 ps
+     - 45.45 ps
+   * - FF
+     - 173.3 ps
+     - 14.0 ps
+     - 45.45 ps
+
+The largest offset is that of ``u_seg0.ram_we`` at every corner. In the
+``shift`` mode the limit is 500 ps.
 
 
 Reset
@@ -269,9 +348,9 @@ Reset
 
 ``rst_n`` is active low and synchronous to ``clk_core``, and the chip must
 deliver it synchronized to the divided clock. The internal reset follows the
-pin by exactly two clock edges, and the input passes through two registers
-that keep each beat in step with it. An input beat is accepted if and only if
-``rst_n`` is sampled high at the same edge, so the first accepted beat is the
+pin by two clock edges, and the input passes through two registers that
+keep each beat in step with it. An input beat is accepted if and only if
+``rst_n`` is sampled high at the same edge. The first accepted beat is the
 one sampled at the first edge at which ``rst_n`` is high. From the second
 edge after ``rst_n`` is first sampled low the output stays idle, and a frame
 that was partly sent is not completed. Each copy can be reset alone without
@@ -282,15 +361,15 @@ interface*, section Reset.
 Input contract and configuration
 --------------------------------
 
-Both streams are valid-only. The input has no ``tready`` and is never held
-off, so the front end must keep to the contract given in *Carrier recovery
+Both streams are valid-only. The input has no ``tready`` and cannot be held
+off, and the front end must keep to the contract of *Carrier recovery
 interface*, section Input contract:
 
-* in any window of ``n`` cycles at most ``n/2 + B`` data symbols, with
+* at most ``n/2 + B`` data symbols in any window of ``n`` cycles, with
   B = 448 data symbols,
 * at least D = 5,040 data symbols in the five segments opened before any
-  segment opens, with segments counted as *Carrier recovery interface*,
-  section Framing, defines them,
+  segment opens, with segments counted as section Framing of that document
+  defines them,
 * at least 64 input beats between the ends of two successive references,
 * header runs of 90 symbols and pilot runs of 36.
 
@@ -311,10 +390,10 @@ Scan
 ----
 
 The macro is full scan. Every flip-flop is an SDFH cell, which has only an
-inverting output, so every stage of a chain inverts. The clock gates take
+inverting output, and every stage of a chain inverts. The clock gates take
 ``scan_en`` as their test enable, so every flip-flop shifts.
 
-.. list-table::
+.. list-table:: Scan on route-13
    :header-rows: 1
 
    * - Item
@@ -322,7 +401,7 @@ inverting output, so every stage of a chain inverts. The clock gates take
    * - Chains
      - 8, chain n from ``scan_in[n]`` to ``scan_out[n]``
    * - Length
-     - 2,102 or 2,103 flip-flops, 16,821 in all (route-7)
+     - 2,102 or 2,103 flip-flops, 16,821 in all
    * - Ports
      - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, all on the north
        edge
@@ -331,26 +410,102 @@ inverting output, so every stage of a chain inverts. The clock gates take
    * - Functional mode
      - ``scan_en`` low
 
+The scan shift simulation of route-13 shifts every chain in order over 4,207
+cycles. The ``scan_en`` nets are long, and on route-13 38 SE pins on them
+exceed the 320 ps slew limit at SS (section Sign-off of route-13).
+
 
 Power and IR drop
 -----------------
 
 The supply pins are the M8 and M9 straps of ``VDD`` and ``VSS``. The
-macro's own limit on static IR drop is 2 % on each rail, measured from its
-M9 straps at the power of the workload run with 2 mW for each SRAM macro. The
-drop of the chip's grid down to those straps adds to it, so the chip's limit
-must be shared out between the chip grid and the macro.
+macro's own limit on static IR drop is 2 % on each rail. It is measured with
+ideal supplies on the 48 M9 straps of each net, at the power of the workload
+run, with 2 mW added for each of the eight SRAM macros. The drop of the
+chip's grid down to those straps adds to it, and the chip's limit must be
+shared out between the chip grid and the macro.
 
-.. list-table:: Power and drop on route-7
+.. list-table:: Power and drop on route-13
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power on the workload at TT
-     - 80.27 mW, 15.26 mW of it in the clock
-   * - SRAM power in the drop analysis
-     - 2 mW for each of the eight macros
+     - 73.67 mW
+   * - Clock power, included above
+     - 9.11 mW
+   * - SRAM macro power, included above
+     - 40.96 mW, with the 2 mW added for each macro
    * - Static drop, VDD
-     - 0.91 % (limit 2 %)
+     - 1.537 % (10.8 mV), limit 2 %
    * - Static drop, VSS
-     - 0.79 % (limit 2 %)
+     - 1.629 % (11.4 mV), limit 2 %
+   * - Left to the chip grid of a 2 % limit
+     - 0.46 % on VDD, 0.37 % on VSS
+
+The activity comes from a simulation without cell delays, and glitch power
+is left out.
+
+
+Sign-off of route-13
+--------------------
+
+``signoff run`` on route-13 ended in SIGNOFF FAIL with 22 checks passed.
+Routing, DRC, LVS, clocks and goals failed only on open-item rows that had
+nothing left under them, and those rows have since been removed. The rebuilt
+check failed because the committed views are route-7's (section Hand-off
+views). The electrical check stayed open on 38 SE pins of long ``scan_en``
+nets at SS, at 322 to 337 ps against the 320 ps limit.
+
+.. list-table:: Timing and slew on route-13
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Setup, ``func``
+     - +13.5 ps
+     - +255.4 ps
+     - +323.7 ps
+   * - Hold, ``func`` and ``shift``
+     - +19.4 ps
+     - +9.5 ps
+     - +3.4 ps
+   * - Setup, ``shift``
+     - +5.27 ns
+     - +5.36 ns
+     - +5.41 ns
+   * - Worst signal slew (limit 320 ps)
+     - 337 ps, 38 pins over
+     - 316.6 ps
+     - 319.7 ps
+   * - Worst clock slew at the registers (limit 60 ps)
+     - not checked
+     - 59.8 ps
+     - not checked
+
+TNS is 0 in every mode and corner. Paths through the SRAM macros are
+estimates, because their timing views are typical only.
+
+.. list-table:: Layout checks on route-13
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Detailed routing
+     - 0 violations, 0 opens, 0 shorts
+   * - DRC
+     - 0 markers beyond the 16 rules that stock blocks break, on 93 of the
+       die's 462 windows
+   * - LVS
+     - Pass, by tracing metal and vias to every pin with the supplies
+       included (the kit has no LVS deck)
+   * - Views check
+     - Pass (pin order, abutment, model agreement)
+
+Of the team's own checks, the four-state simulation, the Vt mix, the
+utilization, the clock report, the wrapper margin and the scan shift
+simulation pass. The layout check fails on seven ``s_axis_tuser`` pins that
+lie west of the cells of the input stage and framer. It holds the placement
+of those units under their pins, and the pin order itself passes its check.
