@@ -155,8 +155,15 @@ freeze.
        pitch, every register six cells from the pin and the gate copies
        level with the leaf buffers; the SRAM clocks are fed about 100 ps
        ahead of the mean register (*Carrier recovery plan*, clocking).
+       The trunk is drawn at the default width with double spacing on M6
+       and M7, because the deck bars the double-width trunk's vias, and a
+       gate copy's register group is halved while it spans more than 40 um,
+       because a copy with two registers 70 um away left them at 59.8 ps of
+       clock slew at TT against 60.
      - clock report on route-11 (273.1, 222.5 and 197.0 ps, skew 59.6,
-       48.7 and 44.1 ps at SS, TT and FF), runs/cts-6.rst
+       48.7 and 44.1 ps at SS, TT and FF) and route-13 (277.4, 227.1 and
+       202.4 ps, skew 55.1, 48.3 and 46.3 ps), sign-off's clock and DRC
+       checks on route-13, runs/cts-6.rst, runs/route-13.rst
    * - R16
      - Frames cut short (1,440 data symbols, four frames of one symbol,
        1,440 again) keep the burst bound and the reference spacing of the
