@@ -150,8 +150,41 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss } {
   }
   puts "eco: [dict size $changed] cells changed, $restored wires restored, $unrouted nets to route"
 
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log -verbose 1
+  # the router can stop with DRT-1231 on a pin of an unchanged cell beside new ones (route-14: the
+  # SI pin of a streamer register after 554 hold buffers). The nets on that cell lose their wires too
+  # and the routing runs again, up to three times; the pin is read from this stage's log, since the
+  # error itself carries only its number
+  set attempt 0
+  while { [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+                    -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log -verbose 1} failure] } {
+    if { ![string match *DRT-1231* $failure] || [incr attempt] > 3 } {
+      error $failure
+    }
+    set log [open $::env(LOG_DIR)/5_4_eco.log]
+    set pins {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]] {
+      lappend pins $pin
+    }
+    close $log
+    set cleared 0
+    foreach pin [lsort -unique $pins] {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if { $inst eq "NULL" } {
+        error "eco: DRT-1231 on $pin, whose cell is not in the database"
+      }
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+    if { !$cleared } {
+      error "eco: DRT-1231 again with no routed net left on the cells named in the log"
+    }
+    puts "eco: DRT-1231, attempt $attempt: wires of $cleared nets on [llength [lsort -unique $pins]] cells removed, routing again"
+  }
 }
 
 filler_placement $::env(FILL_CELLS)
