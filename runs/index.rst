@@ -346,3 +346,13 @@ the clock tree.
      - not run
      - 43,782
      - place-5.rst
+   * - route-14
+     - 1738a0a clock stage, e984be2 and 7e198e9 ECO margins, on route-13's placement
+     - detailed route to 0; ECO stopped with DRT-1231, rerun with the retry of cdae0cc
+     - +17.5 at SS before the ECO, flow's extraction
+     -
+     - +10.1 at FF before the ECO, flow's extraction
+     - 0
+     - router 0 after 6 passes
+     - 43,782 (414.72 x 105.57)
+     - route-14.rst

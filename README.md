@@ -31,8 +31,18 @@ items: the committed hand-off views were still route-7's (rebuilt), and
 38 SE pins on long scan_en nets stayed 2 to 17 ps over the 320 ps slew limit
 (electrical, pending). The project's layout check also fails on seven
 s_axis_tuser pins (see Open items). Figures come from route-13 unless the
-table names another run. CI last passed on a clean clone of c6cd2ef
-(`make ci`, 1,266 s).
+table names another run.
+
+The flow at the head of main has three changes that route-13 called for and
+that have not yet been through a whole sign-off: clock-gate register groups
+halved while they span more than 40 um, and the ECO stage repairing slew at
+a margin of 30 % and hold below 15 ps. Route-14 ran them on route-13's
+placement and routed to 0 violations, but the ECO's reroute of 1,512 nets
+stopped with DRT-1231 on an unchanged register's pin beside new hold
+buffers. The stage now removes the wires of the nets on the cells that the
+router names and routes again (runs/route-14.rst). `make ci` passed on a
+clean clone of commit cdae0cc (1,477 s, with the flow at
+4 threads beside other runs); CI last passed on c6cd2ef (1,266 s).
 
 **RTL freeze.** The RTL is frozen at commit d508c34, the last commit that
 changed `rtl/`. The outline frozen with it is 414.72 x 105.57 um. A later RTL
@@ -136,7 +146,10 @@ when it cannot run. Other targets: `make synth`, `make floorplan`, `make cts`,
   320 ps slew limit at SS in route-13. The ECO stage repaired slew at a
   margin of 10 % on the resizer's own estimate, which runs under the
   extraction there; it now repairs at 30 % and repairs hold below 15 ps,
-  since its own rerouting took 6.6 ps of FF hold from a scan link.
+  since its own rerouting took 6.6 ps of FF hold from a scan link. With
+  those margins (route-14) the stage changed 735 cells and its reroute
+  stopped with DRT-1231; the retry that followed is recorded in
+  runs/route-14.rst. No layout of the head of main has been signed off.
 - Clock slew at TT was 59.845 ps against 60 ps in route-13, on two registers
   70 um from the rest of their clock-gate copy's group. The clock stage now
   halves any register group that spans more than 40 um.
