@@ -24,12 +24,13 @@ The design is **not signed off**. The latest complete run is route-13:
 `make signoff` on a fresh clone with an empty build folder, whose layout is
 that of the flow of commit 4ad66d4 (runs/route-13.rst). It took 3 h 18 min
 on this machine. Detailed routing reached 0 violations after six passes in
-36 minutes, and `signoff run` passed routing, DRC (no marker beyond the
-stock rules), LVS, setup and hold in both modes at SS, TT and FF, clocks,
-IR drop, power and the die-area goal. The run read SIGNOFF FAIL on two
-items: the committed hand-off views were still route-7's (rebuilt), and
-38 SE pins on long scan_en nets stayed 2 to 17 ps over the 320 ps slew limit
-(electrical, pending). The project's layout check also fails on seven
+36 minutes. `signoff run` read SIGNOFF FAIL with 22 checks passed, among
+them slack in both modes at SS, TT and FF, IR drop and power. Routing, DRC
+(no marker beyond the stock rules), LVS, clocks and goals failed only
+because their pending rows had nothing left under them, and the rows are
+removed. Rebuilt failed because the committed hand-off views were still
+route-7's, and electrical stayed open on 38 SE pins of long scan_en nets,
+2 to 17 ps over the 320 ps slew limit. The project's layout check also fails on seven
 s_axis_tuser pins (see Open items). Figures come from route-13 unless the
 table names another run.
 
