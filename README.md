@@ -126,6 +126,13 @@ when it cannot run. Other targets: `make synth`, `make floorplan`, `make cts`,
 `make route`, `make vectors` (writes tests/cases from the model),
 `make picture`, `make picture-cts` and `make picture-route`. Build output goes to `build/`.
 
+`make signoff` also builds the hand-off views (`make views`: GDS with fill,
+LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode, pin
+order) and checks them (`make views-check`: pin order, abutment of eight
+copies, model agreement within 5 ps). `make views-commit` copies the LEF,
+the Liberty files and the pin-order file into views/, which sign-off holds
+to the rebuilt ones; it is run on the layout that is released.
+
 ## Layout of the repository
 
 | Folder | Contents |
