@@ -185,6 +185,19 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss } {
     }
     puts "eco: DRT-1231, attempt $attempt: wires of $cleared nets on [llength [lsort -unique $pins]] cells removed, routing again"
   }
+
+  # the router ends without an error when it gives up, so its report decides: route-14's retry
+  # stopped at 76 violations after 64 passes
+  set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  if { ![file exists $report] } {
+    error "eco: the router wrote no report ($report)"
+  }
+  set stream [open $report]
+  set left [regexp -all -line {^violation type} [read $stream]]
+  close $stream
+  if { $left } {
+    error "eco: detailed routing left $left violations ($report)"
+  }
 }
 
 filler_placement $::env(FILL_CELLS)
