@@ -31,8 +31,9 @@ report_slack before
 
 # a hold miss is repaired to this margin in ps. The flow's reading equals sign-off's (route-13: FF
 # hold +3.383 ps in both), but the stage's own rerouting moves it: in route-13 the repair of slew
-# alone took FF hold from +10.0 to +3.4 ps on a scan link between two wrappers
-set hold_margin 15
+# alone took FF hold from +10.0 to +3.4 ps on a scan link between two wrappers. A margin of 15 ps
+# (route-14) put 554 hold buffers into the routed layout, which the router could not clear
+set hold_margin 5
 
 set setup_miss [expr {[sta::worst_slack -max] < 0}]
 set hold_miss [expr {[sta::worst_slack -min] < $hold_margin}]
@@ -66,9 +67,10 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss } {
   global_route -start_incremental
   # repair_design judges slew on its own global-route estimate, not on the extracted parasitics read
   # above, and that estimate runs low on long scan_en nets: at a margin of 10, route-13 kept 38 SE
-  # pins at 322 to 337 ps against the 320 ps limit
+  # pins at 322 to 337 ps against the 320 ps limit. A margin of 30 with hold repair below 15 ps
+  # changed 735 cells in route-14 and left the reroute at 76 violations
   if { $electrical_miss } {
-    repair_design -slew_margin 30 -cap_margin 10
+    repair_design -slew_margin 10 -cap_margin 10
   }
   if { $setup_miss } {
     # sizing only, since rebuffering needs global routes that a routed database no longer has
