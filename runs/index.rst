@@ -348,7 +348,7 @@ the clock tree.
      - place-5.rst
    * - route-14
      - 1738a0a clock stage, e984be2 and 7e198e9 ECO margins, on route-13's placement
-     - detailed route to 0; ECO stopped with DRT-1231, rerun with the retry of cdae0cc
+     - detailed route to 0; ECO stopped with DRT-1231, and its retry left 76 violations
      - +17.5 at SS before the ECO, flow's extraction
      -
      - +10.1 at FF before the ECO, flow's extraction

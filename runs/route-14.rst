@@ -50,3 +50,36 @@ pass left 2,957 violations and its second 175, and then it stopped::
 The pin belongs to an unchanged register beside new hold buffers. The
 stage now catches the error, removes the wires of every net on the cells
 that its log names, and routes again, up to three times (commit cdae0cc).
+
+The retry ran in the same session. The router's first pass left 3,028
+violations and its second 76, and 62 more passes did not move them (22
+cut spacing, 24 shorts, 6 metal spacing, 3 end-of-line, 21 rechecks, at
+several places on M2 beside new buffers). The router then ended without an
+error, and the stage went on to write the database, so the stage now also
+fails when the router's report lists a violation (commit 88e5088; the check
+counts 76 on route-14's report and 0 on route-13's). The run was stopped
+there, and no sign-off ran on route-14.
+
+The margins are back at route-13's values, which routed clean (commit
+1c4a1e1). The 38 SE pins of route-13 stay open. Two repairs on the routed
+database have now missed them: at a margin of 10 % the resizer's estimate
+left them over the limit, and at 30 % with hold repair to 15 ps the
+changes were too many to reroute. The SE nets are long scan_en nets that
+are buffered on placement estimates before routing, so the next attempt
+belongs there, before the routed database exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - Cells changed
+     - Reroute
+     - Result
+   * - route-13: slew at 10 %, hold below 5 ps
+     - 23
+     - 48 nets, 0 violations
+     - 38 SE pins at 322 to 337 ps, FF hold +3.4 ps
+   * - route-14: slew at 30 %, hold below 15 ps
+     - 735
+     - 1,512 nets, DRT-1231, then 76 violations after the retry
+     - not signed off

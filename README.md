@@ -34,16 +34,18 @@ route-7's, and electrical stayed open on 38 SE pins of long scan_en nets,
 s_axis_tuser pins (see Open items). Figures come from route-13 unless the
 table names another run.
 
-The flow at the head of main has three changes that route-13 called for and
-that have not yet been through a whole sign-off: clock-gate register groups
-halved while they span more than 40 um, and the ECO stage repairing slew at
-a margin of 30 % and hold below 15 ps. Route-14 ran them on route-13's
-placement and routed to 0 violations, but the ECO's reroute of 1,512 nets
-stopped with DRT-1231 on an unchanged register's pin beside new hold
-buffers. The stage now removes the wires of the nets on the cells that the
-router names and routes again (runs/route-14.rst). `make ci` passed on a
-clean clone of commit cdae0cc (1,477 s, with the flow at
-4 threads beside other runs); CI last passed on c6cd2ef (1,266 s).
+The flow at the head of main differs from route-13's in the clock stage:
+a clock-gate copy's register group is halved while it spans more than
+40 um, which route-13's two registers at 59.8 ps of clock slew called for.
+Route-14 ran that stage on route-13's placement and routed to 0 violations.
+Its ECO, tried with a slew margin of 30 % and hold repair to 15 ps, changed
+735 cells, and the reroute stopped with DRT-1231 and then, after a retry,
+at 76 violations (runs/route-14.rst). The ECO margins are back at
+route-13's values, and the stage now retries after DRT-1231 and fails when
+the router leaves a violation. The head of main has not been run to a
+layout as a whole. `make ci` passed on a clean clone of commit cdae0cc
+(1,477 s, with the flow at 4 threads beside other runs); CI last passed on
+c6cd2ef (1,266 s).
 
 **RTL freeze.** The RTL is frozen at commit d508c34, the last commit that
 changed `rtl/`. The outline frozen with it is 414.72 x 105.57 um. A later RTL
@@ -153,14 +155,15 @@ to the rebuilt ones; it is run on the layout that is released.
 - Electrical: 38 SE pins on long scan_en nets at 322 to 337 ps against the
   320 ps slew limit at SS in route-13. The ECO stage repaired slew at a
   margin of 10 % on the resizer's own estimate, which runs under the
-  extraction there; it now repairs at 30 % and repairs hold below 15 ps,
-  since its own rerouting took 6.6 ps of FF hold from a scan link. With
-  those margins (route-14) the stage changed 735 cells and its reroute
-  stopped with DRT-1231; the retry that followed is recorded in
-  runs/route-14.rst. No layout of the head of main has been signed off.
+  extraction there, and its own rerouting took 6.6 ps of FF hold from a
+  scan link. With a margin of 30 % and hold repair to 15 ps (route-14) the
+  stage changed 735 cells and the reroute did not converge, so the margins
+  are back at 10 % and 5 ps. The long scan_en nets need buffering before
+  routing. No layout of the head of main has been signed off.
 - Clock slew at TT was 59.845 ps against 60 ps in route-13, on two registers
   70 um from the rest of their clock-gate copy's group. The clock stage now
-  halves any register group that spans more than 40 um.
+  halves any register group that spans more than 40 um; route-14 routed with
+  it, but no sign-off has read its clock slew yet.
 - Own layout check: seven s_axis_tuser pins lie west of the middle 90 % of
   the input stage's and framer's cells. Stream pins at half the pitch put
   every input pin over its unit but moved the streamer 27 um west of the
