@@ -79,6 +79,9 @@ read_sdc $::env(FLOW_SDC)
 # functional setup budget for it to chase
 set_input_delay -max 0 [get_ports scan_en] {*}[at_mean_arrival clk_core]
 
+# scan-enable leaf nets of more than 32 loads, split by location (flow/scan_enable.tcl)
+source flow/scan_enable.tcl
+
 # the clock gate copies of clock_pre.tcl and the reordered scan links came after the placement
 # repair, and the routed layout of route-7 had 739 pins over the slew limit, most of them copies'
 # SE and ENA pins on nets of up to 130 loads; the margins cover routed against estimated wires

@@ -36,7 +36,7 @@ flow_floorplan_inputs = $(flow_results)/1_synth.v $(flow_results)/1_synth.sdc fl
 flow_place_inputs = $(flow_results)/2_floorplan.odb flow/place.mk flow/scan_stitch.tcl flow/supplies.tcl \
 	flow/checks.tcl flow/padding.tcl
 flow_cts_inputs = $(PLACED_ODB) flow/cts.mk flow/clock_pre.tcl flow/clock_trunk.tcl flow/clock_post.tcl \
-	flow/padding.tcl \
+	flow/scan_enable.tcl flow/padding.tcl \
 	constraints/carrier_recovery_flow.sdc constraints/carrier_recovery_func.sdc
 flow_route_inputs = $(flow_results)/4_cts.odb flow/route.mk flow/global_route_pre.tcl flow/padding.tcl
 flow_eco_inputs = $(flow_results)/5_2_route.odb flow/eco_extract.tcl flow/eco.tcl flow/padding.tcl
