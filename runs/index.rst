@@ -356,3 +356,23 @@ the clock tree.
      - router 0 after 6 passes
      - 43,782 (414.72 x 105.57)
      - route-14.rst
+   * - place-6
+     - 0cddbd8 with the s_axis_tuser pins east of the clock pin at 0.96 um
+     - detailed placement (4 threads)
+     - -53.4
+     - -11,346
+     - not judged
+     - not routed
+     - not run
+     - 43,782
+     - place-6.rst
+   * - place-7
+     - place-6 and an exclusive fence for the streamer under the output pins
+     - detailed placement (4 threads)
+     - -95.9
+     - -77,225
+     - not judged
+     - not routed
+     - not run
+     - 43,782
+     - place-7.rst
