@@ -8,7 +8,7 @@ limits, errors and mode changes, and budgets), worked concrete cases through
 the specification and reported only the faults that a failing case showed.
 The specification was then fixed as the table records. A second review of
 the specification, against the same requirements, gave rows R12 to R14.
-Rows R15 and R16 come from the layout runs and the bench work after the RTL
+Rows R15 to R17 come from the layout runs and the bench work after the RTL
 freeze.
 
 .. list-table::
@@ -182,4 +182,21 @@ freeze.
        The vector generator checks D on every bench run, with flush marked
        below D for its reason. Bench run review binds the interlock within
        the contract, and bench run overflow covers the overflow path. No
-       bench run drives a stream below D into an overflow
+       bench run drives a stream below D into an overflow.
+   * - R17
+     - The scan enable reached the SE pins through leaf nets of up to 93
+       loads, sized on the placement estimate. Routed, the far pins of one
+       net (a BUFx8 with 93 loads in a 12 x 11 um patch) reached 337 ps at
+       SS against the 320 ps limit, and 38 SE pins stayed over it after the
+       repair on the routed database, which judges slew on the same
+       estimate.
+     - major
+     - The clock stage cuts every scan-enable leaf net into groups of at
+       most 32 SE pins within 20 um, each with its own buffer, before its
+       design repair (flow/scan_enable.tcl). In route-13 every routed leaf
+       net of 32 loads or fewer had stayed under 231 ps. The scan enable is
+       constant in the functional mode and timed at 10 ns in shift, so the
+       extra depth costs no slack that binds. The split added 833 buffers.
+     - route-15: worst routed SE slew 223.8 ps at SS (was 337.0), no slew
+       or capacitance violator at SS, TT or FF in the flow's extraction,
+       sign-off's electrical check (runs/route-15.rst)

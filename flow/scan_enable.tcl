@@ -15,8 +15,8 @@
 # tree costs no slack that matters. Each leaf net is therefore cut into groups of at most
 # se_max_loads pins within se_max_span um in x and y, by halving the group along its longer side
 # at the median, and each group gets its own buffer at its centre. repair_design then sizes the
-# new buffers and their drivers, and detailed placement legalises them. On route-13's tree stage
-# this split 273 of 597 nets into 794 groups.
+# new buffers and their drivers, and detailed placement legalises them. Run by hand on route-13's
+# tree-stage database it split 273 of 597 nets into 794 groups; its log line gives each run's figure.
 
 set se_max_loads 32
 set se_max_span 20.0
