@@ -376,3 +376,13 @@ the clock tree.
      - not run
      - 43,782
      - place-7.rst
+   * - route-15
+     - 109eb9f clone; views ddcefed, record 51a30dd
+     - ``make final views`` from an empty build folder, views renewed, whole sign-off: SIGNOFF PASS
+     - +21.4 at SS, sign-off
+     - 0
+     - +9.1 at FF, sign-off
+     - 0
+     - 0 beyond the stock rules (93 of 462 windows); router 0 after 6 passes
+     - 43,782 (414.72 x 105.57)
+     - route-15.rst
