@@ -8,11 +8,11 @@ the macro unchanged. The outline is 414.72 x 105.57 um, with the long edges
 north and south. Signals use M1 to M7 inside the macro, and M8 and M9 carry
 power.
 
-The figures in these notes come from run route-13, a ``make signoff`` from a
-clean checkout whose layout is that of the flow of commit 4ad66d4. Route-13
-routes to zero violations, but the macro is not signed off (section Sign-off
-of route-13). The flow has changed since then, and the release layout may be
-a later run with other figures. Every figure that rests on the typical-only
+The figures in these notes come from run route-15, the release run: the
+flow of commit 109eb9f built from an empty build folder, whose views were
+committed in ddcefed and whose sign-off, SIGNOFF PASS in both modes at SS, TT
+and FF, was recorded in commit 51a30dd (section Sign-off of route-15). Every
+figure that rests on the typical-only
 timing view of the SRAM macros, or on the 2 mW assumed for each of them in
 the power analysis, is an estimate.
 
@@ -52,11 +52,8 @@ Each OpenROAD session reads the whole layout, and two sessions at once
 The LEF, the three Liberty files and the pin order are also committed under
 ``views/``. ``make views-commit`` copies the rebuilt views over them, and
 sign-off holds the committed views equal to the rebuilt ones. The committed
-files are still those of route-7 and do not match these notes. In route-13
-the LEF and the three Liberty files therefore differed from the rebuilt
-views, and only the pin order file was equal. The committed views must be
-brought up to date with ``make views-commit`` on the release layout before
-they are handed over.
+files are those of route-15, and sign-off found all five equal to the views
+rebuilt in that run.
 
 The Liberty views are written by ``write_timing_model`` in one session for
 each corner, because with several corners loaded the fast view took the slow
@@ -86,7 +83,7 @@ each, under the conditions of the models. The outputs are read at the
 specification's 4 fF, to which the chip adds the pin capacitance that the
 Liberty gives. An arc may differ by at most 5 ps.
 
-.. list-table:: Model agreement on route-13
+.. list-table:: Model agreement on route-15
    :header-rows: 1
 
    * - Corner
@@ -95,7 +92,7 @@ Liberty gives. An arc may differ by at most 5 ps.
      - Worst arc
    * - SS
      - 240
-     - −0.87 ps
+     - −0.88 ps
      - clock to ``m_axis_tdata[5]``, rising
    * - TT
      - 240
@@ -107,9 +104,11 @@ Liberty gives. An arc may differ by at most 5 ps.
      - clock to ``m_axis_tdata[5]``, rising
 
 ``make views-check`` also runs the pin order and abutment checks below, and
-all three passed on route-13. ``make views-faults`` runs each of the three
+all three passed on route-15. ``make views-faults`` runs each of the three
 checks on a deliberately broken copy and fails unless each of them fails. It
-is not part of ``make signoff`` and was not run on route-13.
+is not part of ``make signoff``; on route-15's views every check failed on
+its broken copy (a pin moved to the north edge, a pin shifted by one slot, a
+strap, a wire and a pin moved at the side edges, a setup arc moved by 10 ps).
 
 
 Pin order
@@ -126,10 +125,10 @@ pin, west to east along the north edge and then along the south edge:
 The fields are the pin, its edge, its layer, the offset of its centre from
 the south-west corner along the edge and its width, in um.
 ``scripts/check_pin_order.py`` holds the file to the LEF and to the rules
-below. The file of route-13 has 81 signal pins, 49 on the north edge and 32
+below. The file of route-15 has 81 signal pins, 49 on the north edge and 32
 on the south edge, and is equal to the committed one.
 
-.. list-table:: Pin positions on route-13
+.. list-table:: Pin positions on route-15
    :header-rows: 1
 
    * - Pins
@@ -171,7 +170,7 @@ The supply straps are 1.6 um wide, with VDD and VSS each on a pitch of
 8.64 um, and the outline width is 48 of those pitches. The straps of the
 next copy therefore continue on the same pitch across the seam.
 
-.. list-table:: Supply straps on route-13
+.. list-table:: Supply straps on route-15
    :header-rows: 1
    :widths: 12 10 10 68
 
@@ -212,7 +211,7 @@ LEF obstructs M1 to M7 over the whole outline and has no obstruction on M8
 and M9, which hold only the supply pins.
 
 ``scripts/check_abutment.py`` checks these rules on the final database, and
-route-13 passes it.
+route-15 passes it.
 
 
 Clock
@@ -229,7 +228,7 @@ so the insertion delay is not charged to the ports a second time. Because the
 copies are identical, they reach their mean arrival together at each corner,
 and the spread between corners is what the chip's tree must follow.
 
-.. list-table:: Clock at the flip-flops on route-13, pin driven by ``BUFx4_ASAP7_75t_L``
+.. list-table:: Clock at the flip-flops on route-15, pin driven by ``BUFx4_ASAP7_75t_L``
    :header-rows: 1
 
    * - Corner
@@ -239,31 +238,31 @@ and the spread between corners is what the chip's tree must follow.
      - Skew
      - SRAM clock pins
    * - SS
-     - 222.3 ps
-     - 247.0 ps
-     - 277.4 ps
-     - 55.1 ps
-     - 144.9 to 157.2 ps
+     - 214.1 ps
+     - 245.8 ps
+     - 274.0 ps
+     - 60.0 ps
+     - 143.2 to 155.4 ps
    * - TT
-     - 178.8 ps
-     - 200.8 ps
-     - 227.1 ps
-     - 48.3 ps
-     - 121.6 to 133.8 ps
+     - 172.5 ps
+     - 200.0 ps
+     - 224.7 ps
+     - 52.2 ps
+     - 120.2 to 132.2 ps
    * - FF
-     - 156.1 ps
-     - 177.1 ps
-     - 202.4 ps
-     - 46.3 ps
-     - 110.0 to 122.3 ps
+     - 150.5 ps
+     - 176.3 ps
+     - 200.0 ps
+     - 49.5 ps
+     - 108.5 to 120.6 ps
 
 The figures are those of the clock report (``scripts/clock_report.tcl``),
 which takes the late arrival with propagated clocks and no derate over the
 16,821 flip-flops. The SRAM clock pins are clocked early by design and are
-shown apart. Route-13 is within both limits at every corner. Between FF and
-SS the mean arrival moves by 69.9 ps and the latest by 75.0 ps.
+shown apart. Route-15 is within both limits at every corner. Between FF and
+SS the mean arrival moves by 69.5 ps and the latest by 74.0 ps.
 
-.. list-table:: ``clk_core`` in the Liberty views of route-13, undriven pin
+.. list-table:: ``clk_core`` in the Liberty views of route-15, undriven pin
    :header-rows: 1
 
    * - Corner
@@ -271,23 +270,23 @@ SS the mean arrival moves by 69.9 ps and the latest by 75.0 ps.
      - Latest tree path
      - Pin capacitance
    * - SS
-     - 132.4 ps
-     - 269.3 ps
+     - 130.8 ps
+     - 266.0 ps
      - 2.59 fF
    * - TT
-     - 112.4 ps
-     - 221.5 ps
+     - 110.9 ps
+     - 219.2 ps
      - 2.79 fF
    * - FF
-     - 102.6 ps
-     - 198.4 ps
+     - 101.1 ps
+     - 196.0 ps
      - 3.09 fF
 
 The tree paths are those of the rising edge over every clock sink, the SRAM
 clock pins included, and the earliest path is that of an SRAM clock pin. The
 model agreement check found the same paths in the extracted block. Because
 the pin has no driver in the models, the latest path reads 4.0 ps (FF) to
-8.1 ps (SS) less than the clock report.
+8.0 ps (SS) less than the clock report.
 
 .. list-table:: Port timing
    :header-rows: 1
@@ -316,10 +315,10 @@ load. The first input register and the last output register sit at their
 pins, and no logic follows the output registers.
 
 Sign-off takes its mean arrival midway between the early and the late
-latency of each register under the 5 % OCV derate. On route-13 it lies 3.8
+latency of each register under the 5 % OCV derate. On route-15 it lies 3.8
 (FF) to 6.1 ps (SS) below the mean of the clock report.
 
-.. list-table:: Port registers against the mean arrival on route-13
+.. list-table:: Port registers against the mean arrival on route-15
    :header-rows: 1
 
    * - Corner
@@ -327,19 +326,19 @@ latency of each register under the 5 % OCV derate. On route-13 it lies 3.8
      - Largest offset of the 78 port registers
      - Limit (``func``)
    * - SS
-     - 240.9 ps
-     - 13.7 ps
+     - 239.7 ps
+     - 11.7 ps
      - 45.45 ps
    * - TT
-     - 196.3 ps
-     - 13.7 ps
+     - 195.4 ps
+     - 11.3 ps
      - 45.45 ps
    * - FF
-     - 173.3 ps
-     - 14.0 ps
+     - 172.5 ps
+     - 11.7 ps
      - 45.45 ps
 
-The largest offset is that of ``u_seg0.ram_we`` at every corner. In the
+The largest offset is that of ``g_seg[4].req_addr[5]`` at every corner. In the
 ``shift`` mode the limit is 500 ps.
 
 
@@ -393,7 +392,7 @@ The macro is full scan. Every flip-flop is an SDFH cell, which has only an
 inverting output, and every stage of a chain inverts. The clock gates take
 ``scan_en`` as their test enable, so every flip-flop shifts.
 
-.. list-table:: Scan on route-13
+.. list-table:: Scan on route-15
    :header-rows: 1
 
    * - Item
@@ -410,9 +409,10 @@ inverting output, and every stage of a chain inverts. The clock gates take
    * - Functional mode
      - ``scan_en`` low
 
-The scan shift simulation of route-13 shifts every chain in order over 4,207
-cycles. The ``scan_en`` nets are long, and on route-13 38 SE pins on them
-exceed the 320 ps slew limit at SS (section Sign-off of route-13).
+The scan shift simulation of route-15 shifts every chain in order over 4,207
+cycles. The clock stage splits every ``scan_en`` leaf net of more than 32
+loads or 20 um into buffered groups (252 of 561 nets into 833 groups in
+route-15), and no SE pin exceeds the 320 ps slew limit at any corner.
 
 
 Power and IR drop
@@ -425,39 +425,36 @@ run, with 2 mW added for each of the eight SRAM macros. The drop of the
 chip's grid down to those straps adds to it, and the chip's limit must be
 shared out between the chip grid and the macro.
 
-.. list-table:: Power and drop on route-13
+.. list-table:: Power and drop on route-15
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power on the workload at TT
-     - 73.67 mW
+     - 73.83 mW
    * - Clock power, included above
-     - 9.11 mW
+     - 9.28 mW
    * - SRAM macro power, included above
      - 40.96 mW, with the 2 mW added for each macro
    * - Static drop, VDD
-     - 1.537 % (10.8 mV), limit 2 %
+     - 1.535 % (10.7 mV), limit 2 %
    * - Static drop, VSS
-     - 1.629 % (11.4 mV), limit 2 %
+     - 1.640 % (11.5 mV), limit 2 %
    * - Left to the chip grid of a 2 % limit
-     - 0.46 % on VDD, 0.37 % on VSS
+     - 0.46 % on VDD, 0.36 % on VSS
 
 The activity comes from a simulation without cell delays, and glitch power
 is left out.
 
 
-Sign-off of route-13
+Sign-off of route-15
 --------------------
 
-``signoff run`` on route-13 ended in SIGNOFF FAIL with 22 checks passed.
-Routing, DRC, LVS, clocks and goals failed only on open-item rows that had
-nothing left under them, and those rows have since been removed. The rebuilt
-check failed because the committed views are route-7's (section Hand-off
-views). The electrical check stayed open on 38 SE pins of long ``scan_en``
-nets at SS, at 322 to 337 ps against the 320 ps limit.
+``signoff run`` on route-15 ended in **SIGNOFF PASS** with 28 checks passed,
+in both modes at SS, TT and FF; lock, frozen, antenna, levels, faults and
+record had nothing to judge there.
 
-.. list-table:: Timing and slew on route-13
+.. list-table:: Timing and slew on route-15
    :header-rows: 1
 
    * - Figure
@@ -465,30 +462,34 @@ nets at SS, at 322 to 337 ps against the 320 ps limit.
      - TT
      - FF
    * - Setup, ``func``
-     - +13.5 ps
-     - +255.4 ps
-     - +323.7 ps
+     - +21.4 ps
+     - +260.5 ps
+     - +321.7 ps
    * - Hold, ``func`` and ``shift``
-     - +19.4 ps
-     - +9.5 ps
-     - +3.4 ps
+     - +32.0 ps
+     - +18.2 ps
+     - +9.1 ps
    * - Setup, ``shift``
      - +5.27 ns
      - +5.36 ns
      - +5.41 ns
    * - Worst signal slew (limit 320 ps)
-     - 337 ps, 38 pins over
-     - 316.6 ps
-     - 319.7 ps
+     - 305.8 ps
+     - 269.4 ps
+     - 285.5 ps
    * - Worst clock slew at the registers (limit 60 ps)
      - not checked
-     - 59.8 ps
+     - 45.9 ps
      - not checked
 
 TNS is 0 in every mode and corner. Paths through the SRAM macros are
-estimates, because their timing views are typical only.
+estimates, because their timing views are typical only. The least hold
+slack inside the macro, +9.1 ps at FF, is on a scan link between two memory
+wrappers (``u_seg2.rdata[60]`` to ``u_seg3.rdata[51]``); a flat timing run
+of the chip, with its own clock arrival at the pin, should read hold inside
+the macro as well as at its ports.
 
-.. list-table:: Layout checks on route-13
+.. list-table:: Layout checks on route-15
    :header-rows: 1
 
    * - Check
@@ -496,15 +497,15 @@ estimates, because their timing views are typical only.
    * - Detailed routing
      - 0 violations, 0 opens, 0 shorts
    * - DRC
-     - 0 markers beyond the 16 rules that stock blocks break, on 93 of the
-       die's 462 windows
+     - 0 markers beyond the 16 rules that stock blocks break (30,133 markers
+       in those rules are not judged), on 93 of the die's 462 windows
    * - LVS
      - Pass, by tracing metal and vias to every pin with the supplies
        included (the kit has no LVS deck)
    * - Views check
      - Pass (pin order, abutment, model agreement)
 
-Of the team's own checks, the four-state simulation, the Vt mix, the
+Of the project's own checks, the four-state simulation, the Vt mix, the
 utilization, the clock report, the wrapper margin and the scan shift
 simulation pass. The layout check fails on seven ``s_axis_tuser`` pins that
 lie west of the cells of the input stage and framer. It holds the placement
