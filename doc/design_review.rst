@@ -1,8 +1,8 @@
 Design review
 =============
 
-The specification was reviewed before any design work by three reviewers who
-had no part in writing it and who were given only the requirements and the
+The specification was reviewed before any design work in three separate
+passes, apart from its writing, each given only the requirements and the
 specification. Each looked for one kind of failure (ordinary operation,
 limits, errors and mode changes, and budgets), worked concrete cases through
 the specification and reported only the faults that a failing case showed.
@@ -162,8 +162,10 @@ freeze.
        clock slew at TT against 60.
      - clock report on route-11 (273.1, 222.5 and 197.0 ps, skew 59.6,
        48.7 and 44.1 ps at SS, TT and FF) and route-13 (277.4, 227.1 and
-       202.4 ps, skew 55.1, 48.3 and 46.3 ps), sign-off's clock and DRC
-       checks on route-13, runs/cts-6.rst, runs/route-13.rst
+       202.4 ps, skew 55.1, 48.3 and 46.3 ps) and route-15 (274.0, 224.7
+       and 200.0 ps, skew 60.0, 52.2 and 49.5 ps, clock slew 45.9 ps at
+       TT), sign-off's clock and DRC checks on route-13 and route-15,
+       runs/cts-6.rst, runs/route-13.rst, runs/route-15.rst
    * - R16
      - Frames cut short (1,440 data symbols, four frames of one symbol,
        1,440 again) keep the burst bound and the reference spacing of the
@@ -197,6 +199,6 @@ freeze.
        net of 32 loads or fewer had stayed under 231 ps. The scan enable is
        constant in the functional mode and timed at 10 ns in shift, so the
        extra depth costs no slack that binds. The split added 833 buffers.
-     - route-15: worst routed SE slew 223.8 ps at SS (was 337.0), no slew
-       or capacitance violator at SS, TT or FF in the flow's extraction,
-       sign-off's electrical check (runs/route-15.rst)
+     - route-15: worst routed SE slew 223.8 ps at SS (route-13: 337.0);
+       sign-off's electrical check passes with 0 pins over the slew or
+       capacitance limits in both modes at SS, TT and FF (runs/route-15.rst)

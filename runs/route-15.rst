@@ -89,6 +89,11 @@ The stage read the routed database with its extraction per corner::
 Setup was positive and FF hold above the 5 ps margin, so it repaired slew
 only, and the reroute of 35 nets went back to 0 violations in three passes.
 
+The SE pin figure in the table below was read by a short OpenSTA script run
+by hand (not part of the repository): the final database, the SS Liberty,
+the shift mode's constraints and the SPEF of the views, and the largest
+slew over every SE pin.
+
 Scan enable and clock slew
 --------------------------
 
@@ -101,6 +106,10 @@ Scan enable and clock slew
    * - SE pins over the 320 ps slew limit at SS, sign-off
      - 38 (322 to 337 ps)
      - 0
+   * - Worst SE pin slew at SS (OpenSTA on the final database with the
+       views' SPEF, shift mode's constraints, 17,485 SE pins)
+     - 337.0 ps
+     - 223.8 ps (``u_engines.u_forward.slot[1].pending``)
    * - Worst signal slew at SS, sign-off
      - 337 ps
      - 305.8 ps (``_092544_/B1``)
