@@ -221,5 +221,10 @@ rising; clock tree paths 130.8 to 266.0, 110.9 to 219.2 and 101.1 to
 Release bars
 ------------
 
-See the section of the same name in the README for the result of
-``signoff run --release`` on this layout.
+``signoff run signoff/carrier_recovery.toml -j 8 --release`` on the same
+build folder, with commit 51a30dd checked out, took 30 minutes and read
+**SIGNOFF PASS** with 29 checks passed: the 28 above and record, which held
+the 14 figures of runs/signoff.csv to the run's (16 of 16 items). Its
+figures equal the sign-off run's. The release bars cover the sign-off
+command's checks; the project's own layout check (seven s_axis_tuser pins)
+is outside them and stays open as the one row of signoff/pending.

@@ -13,39 +13,36 @@ buffers, two phase-track rings).
 
 ![routed layout](runs/route.png)
 
-The picture is the layout of run `route-13` (`make picture-route`), signal
+The picture is the layout of run `route-15` (`make picture-route`), signal
 and clock wires shown and power straps hidden: the eight macros stand in
 pairs facing their wrapper channels, with the framer, estimator, table,
 recursions and streamer in the central region.
 
 ## Status
 
-The design is **not signed off**. The latest complete run is route-13:
-`make signoff` on a fresh clone with an empty build folder, whose layout is
-that of the flow of commit 4ad66d4 (runs/route-13.rst). It took 3 h 18 min
-on this machine. Detailed routing reached 0 violations after six passes in
-36 minutes. `signoff run` read SIGNOFF FAIL with 22 checks passed, among
-them slack in both modes at SS, TT and FF, IR drop and power. Routing, DRC
-(no marker beyond the stock rules), LVS, clocks and goals failed only
-because their pending rows had nothing left under them, and the rows are
-removed. Rebuilt failed because the committed hand-off views were still
-route-7's, and electrical stayed open on 38 SE pins of long scan_en nets,
-2 to 17 ps over the 320 ps slew limit. The project's layout check also fails on seven
-s_axis_tuser pins (see Open items). Figures come from route-13 unless the
-table names another run.
+The design is **signed off**: `signoff run signoff/carrier_recovery.toml`
+reads **SIGNOFF PASS** (28 checks passed) in both modes at SS, TT and FF on
+run route-15, the flow of commit 109eb9f built from an empty build folder,
+with the hand-off views renewed from it in commit ddcefed and the verdict
+recorded in runs/signoff.csv by commit 51a30dd, which is release 1.0
+(runs/route-15.rst). `make signoff`'s steps took 2 h 18 min (8,273 s) on
+this machine: 1 h 29 min to GDS and views, 31 min of `signoff run`, 15 min
+of own checks and 2.5 min of views check. Detailed routing reached 0
+violations after six passes in 21 minutes. Figures come from route-15
+unless the table names another run.
 
-The flow at the head of main differs from route-13's in the clock stage:
-a clock-gate copy's register group is halved while it spans more than
-40 um, which route-13's two registers at 59.8 ps of clock slew called for.
-Route-14 ran that stage on route-13's placement and routed to 0 violations.
-Its ECO, tried with a slew margin of 30 % and hold repair to 15 ps, changed
-735 cells, and the reroute stopped with DRT-1231 and then, after a retry,
-at 76 violations (runs/route-14.rst). The ECO margins are back at
-route-13's values, and the stage now retries after DRT-1231 and fails when
-the router leaves a violation. The head of main has not been run to a
-layout as a whole. `make ci` passed on a clean clone of commit cdae0cc
-(1,477 s, with the flow at 4 threads beside other runs); CI last passed on
-c6cd2ef (1,266 s).
+One target is open: the project's own layout check fails on seven
+s_axis_tuser pins that lie west of the input stage's and framer's cells.
+Three different placements missed it (runs/place-5.rst, place-6.rst,
+place-7.rst), and it is the one row of signoff/pending. `signoff run --release`, the
+release bars, on route-15's layout and the commit that recorded it read
+SIGNOFF PASS with 29 checks passed, the recorded figures among them; the
+release bars judge the sign-off command's checks, and the project's own
+layout check stays open beside them. `signoff lock` passes on the
+repository's copy of the limits.
+
+`make ci` passed on a clean clone of commit 109eb9f on this machine in
+17 minutes, beside the first stages of the release build.
 
 **RTL freeze.** The RTL is frozen at commit d508c34, the last commit that
 changed `rtl/`. The outline frozen with it is 414.72 x 105.57 um. A later RTL
@@ -53,36 +50,37 @@ change needs a reason from a report, a review or a failing test.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bit-exact against the reference model, four constellations and frame-by-frame changes | every beat | 15 of 15 bench items pass | `signoff run` on route-13 |
-| Throughput | at least 550 Msymbol/s | 550.0 | bench run `workload`, route-13 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; the four survivors shown equivalent (runs/mutants.rst) | `signoff run` on route-13 |
-| Coverage of the RTL by the bench | 90 % of lines and of branches | 98.8 % of lines, 98.3 % of branches | `signoff run` on route-13 |
-| No control output unknown after reset (four-state) | none | none | `make own-checks` on route-13 |
-| Cell count | about 50,000 (an estimate) | 73,803 at synthesis (TABLE_ENTRIES = 16), 76,126 placed on the final layout; by unit in doc/plan.rst (engines 55 %) | `signoff run` on route-13 |
-| Outline | 4:1, long edges north and south, die at most 43,782 um2 | 414.72 x 105.57 um, 43,782 um2 | `signoff run` on route-13 (goals) |
-| Utilization | 54 % at start | 54.33 % at start; 55.90 % on the final layout | route-13 |
-| Scan | eight chains, balanced, ending on the north edge | 8 chains of 2,102 and 2,103 flip-flops; the shift simulation of the final netlist shifts every chain in order | `make own-checks` on route-13 |
-| Pins | inputs north, outputs south, each output I/Q bit opposite its input bit, clock at the centre of the north edge | met (floorplan check, pin-order file); 7 s_axis_tuser pins lie west of the middle 90 % of the input stage's and framer's cells: missed | `make views-check`, own layout check on route-13 |
-| Constraints and taps before routing | `signoff run --early` | SIGNOFF PARTIAL (the best an early run gives), no failure | `make early` on exp16 (ce4f6f0) |
-| Clock insertion delay at SS, TT, FF | at most 350 ps | 277.4, 227.1, 202.4 ps | `make own-checks` on route-13 |
-| Clock skew at SS, TT, FF | at most 80 ps | 55.1, 48.3, 46.3 ps over the 16,821 flip-flops | `make own-checks` on route-13 |
-| Clock slew at the registers | at most 60 ps at TT | 59.845 ps | `signoff run` on route-13 |
-| Setup, every mode and corner | no negative slack | func: +13.5, +255.4, +323.7 ps at SS, TT, FF; shift: over 5.27 ns; TNS 0 | `signoff run` on route-13 |
-| Hold, every mode and corner | no negative slack | +19.4, +9.5, +3.4 ps at SS, TT, FF in both modes | `signoff run` on route-13 |
-| Global routing | no overflow | 0 overflow, 23.39 % of resources | route-13 |
-| Detailed routing | no violation | 0 after six passes (36 min, 16.6 GB), 0 opens and shorts | `signoff run` on route-13 |
-| Gate-level simulation of the bench (R1, R2) | every run, synthesized and final netlist | 24 of 24 runs | `signoff run` on route-13 |
-| Netlist checks (size, structure, equiv, rtl, crossings) | pass | pass on the final netlist | `signoff run` on route-13 |
-| Electrical (slew, capacitance) | Liberty's limits | 38 SE pins at 322 to 337 ps against 320 ps at SS: missed; capacitance met | `signoff run` on route-13 |
-| DRC (the kit's deck) | no class of error beyond a stock block's | 0 markers beyond the stock rules on 93 of 462 windows | `signoff run` on route-13 |
-| LVS | every pin on its net | pass | `signoff run` on route-13 |
-| Antennas | no violation | not applicable in sign-off (the kit has no antenna rules) | `signoff run` on route-13 |
-| Static IR drop | at most 2 % | 1.537 % on VDD, 1.629 % on VSS | `signoff run` on route-13 |
-| Power on the workload at TT | reported | 73.67 mW | `signoff run` on route-13 |
-| Vt mix | SLVT at most 28 % of cells | 5.24 % of 76,098 cells | `make own-checks` on route-13 |
-| SRAM read against the planned 316 ps (R9) | margin not negative | every read path keeps its margin, least 303.7 ps (typical-only macro view, estimate) | `make own-checks` on route-13 |
-| Hand-off views | model within 5 ps, pin order, abutment | model agreement within 0.87 ps at SS, TT and FF; pin order and abutment pass; the committed views are route-7's (rebuilt fails) | `make views-check`, `signoff run` on route-13 |
-| `make signoff` wall time | at most 5 h | 3 h 18 min (11,898 s) from an empty build folder | route-13 |
+| Sign-off | SIGNOFF PASS in both modes at SS, TT, FF | SIGNOFF PASS, 28 checks passed | `signoff run` on route-15 (109eb9f, record 51a30dd) |
+| Bit-exact against the reference model, four constellations and frame-by-frame changes | every beat | 15 of 15 bench items pass | `signoff run` on route-15 |
+| Throughput | at least 550 Msymbol/s | 550.0 | bench run `workload`, route-15 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; the four survivors shown equivalent (runs/mutants.rst) | `signoff run` on route-15 |
+| Coverage of the RTL by the bench | 90 % of lines and of branches | 98.8 % of lines, 98.3 % of branches | `signoff run` on route-15 |
+| No control output unknown after reset (four-state) | none | none | `make own-checks` on route-15 |
+| Cell count | about 50,000 (an estimate) | 73,803 at synthesis (TABLE_ENTRIES = 16), 76,921 placed on the final layout; by unit in doc/plan.rst (engines 55 %) | `signoff run` on route-15 |
+| Outline | 4:1, long edges north and south, die at most 43,782 um2 | 414.72 x 105.57 um, 43,782 um2 | `signoff run` on route-15 (goals) |
+| Utilization | 54 % at start | 54.33 % at start; 56.11 % on the final layout | route-15 |
+| Scan | eight chains, balanced, ending on the north edge | 8 chains of 2,102 and 2,103 flip-flops; the shift simulation of the final netlist shifts every chain in order | `make own-checks` on route-15 |
+| Pins | inputs north, outputs south, each output I/Q bit opposite its input bit, clock at the centre of the north edge | met (floorplan check, pin-order file); 7 s_axis_tuser pins lie west of the middle 90 % of the input stage's and framer's cells: missed, three attempts | `make views-check`, own layout check on route-15 |
+| Constraints and taps before routing | `signoff run --early` | SIGNOFF PARTIAL (the best an early run gives), no failure | `make ci` on 109eb9f |
+| Clock insertion delay at SS, TT, FF | at most 350 ps | 274.0, 224.7, 200.0 ps | `make own-checks` on route-15 |
+| Clock skew at SS, TT, FF | at most 80 ps | 60.0, 52.2, 49.5 ps over the 16,821 flip-flops | `make own-checks` on route-15 |
+| Clock slew at the registers | at most 60 ps at TT | 45.878 ps | `signoff run` on route-15 |
+| Setup, every mode and corner | no negative slack | func: +21.4, +260.5, +321.7 ps at SS, TT, FF; shift: over 5.26 ns; TNS 0 | `signoff run` on route-15 |
+| Hold, every mode and corner | no negative slack | +32.0, +18.2, +9.1 ps at SS, TT, FF in both modes | `signoff run` on route-15 |
+| Global routing | no overflow | 0 overflow, 23.57 % of resources | route-15 |
+| Detailed routing | no violation | 0 after six passes (21 min, 17.3 GB), 0 opens and shorts | `signoff run` on route-15 |
+| Gate-level simulation of the bench (R1, R2) | every run, synthesized and final netlist | 24 of 24 runs | `signoff run` on route-15 |
+| Netlist checks (size, structure, equiv, rtl, crossings) | pass | pass on the final netlist | `signoff run` on route-15 |
+| Electrical (slew, capacitance) | Liberty's limits | 0 pins over in both modes at every corner; worst slew 305.8 ps against 320 ps (SS), capacitance 17.32 fF against 23.04 fF (FF) | `signoff run` on route-15 |
+| DRC (the kit's deck) | no class of error beyond a stock block's | 0 markers beyond the stock rules on 93 of 462 windows | `signoff run` on route-15 |
+| LVS | every pin on its net | pass | `signoff run` on route-15 |
+| Antennas | no violation | not applicable in sign-off (the kit has no antenna rules) | `signoff run` on route-15 |
+| Static IR drop | at most 2 % | 1.535 % on VDD, 1.640 % on VSS | `signoff run` on route-15 |
+| Power on the workload at TT | reported | 73.83 mW | `signoff run` on route-15 |
+| Vt mix | SLVT at most 28 % of cells | 5.23 % of 76,893 cells | `make own-checks` on route-15 |
+| SRAM read against the planned 316 ps (R9) | margin not negative | every read path keeps its margin, least 344.4 ps (typical-only macro view, estimate) | `make own-checks` on route-15 |
+| Hand-off views | model within 5 ps, pin order, abutment, committed views equal the rebuilt | model agreement within 0.88 ps at SS, TT and FF; pin order and abutment pass; rebuilt 5 of 5 | `make views-check`, `signoff run` on route-15 |
+| `make signoff` wall time | at most 5 h | 2 h 18 min (8,273 s) from an empty build folder, as the sum of its steps | route-15 |
 
 Figures that rest on the fakeram macros' typical-only timing view are
 estimates. The workload offers exactly 0.5 data symbols per cycle, so its
@@ -152,25 +150,16 @@ to the rebuilt ones; it is run on the layout that is released.
 
 ## Open items
 
-- Electrical: 38 SE pins on long scan_en nets at 322 to 337 ps against the
-  320 ps slew limit at SS in route-13. The ECO stage repaired slew at a
-  margin of 10 % on the resizer's own estimate, which runs under the
-  extraction there, and its own rerouting took 6.6 ps of FF hold from a
-  scan link. With a margin of 30 % and hold repair to 15 ps (route-14) the
-  stage changed 735 cells and the reroute did not converge, so the margins
-  are back at 10 % and 5 ps. The long scan_en nets need buffering before
-  routing. No layout of the head of main has been signed off.
-- Clock slew at TT was 59.845 ps against 60 ps in route-13, on two registers
-  70 um from the rest of their clock-gate copy's group. The clock stage now
-  halves any register group that spans more than 40 um; route-14 routed with
-  it, but no sign-off has read its clock slew yet.
-- Own layout check: seven s_axis_tuser pins lie west of the middle 90 % of
-  the input stage's and framer's cells. Stream pins at half the pitch put
-  every input pin over its unit but moved the streamer 27 um west of the
-  output pins (runs/place-5.rst), so the change was not taken; a placement
-  region for the streamer was not tried.
-- The committed hand-off views are route-7's until they are renewed from a
-  signed-off layout with `make views-commit`; release 1.0 is not built.
+- Own layout check (pending in sign-off's list, the release's one open
+  row): seven s_axis_tuser pins lie west of the middle 90 % of the input
+  stage's and framer's cells (route-15: the pins from 149.8 um, the span
+  162.46 to 222.40 um). Three attempts missed: stream pins at half the
+  pitch (place-5: every input pin over its unit, but 27 output pins off the
+  streamer), the flags east of the clock pin (place-6: inputs pass, 16
+  output pins off), and an exclusive fence for the streamer under the
+  output pins (place-7: 14 input and 2 output pins off, setup at placement
+  -95.9 ps). The streamer and the input stage follow the whole netlist more
+  than the pins. The pin order itself passes its check.
 - The cell count is 73,803 at synthesis, 48 % above the specification's
   estimate at the smallest table; doc/plan.rst gives the count by unit and
   corrects the planned size.
@@ -194,6 +183,12 @@ to the rebuilt ones; it is run on the layout that is released.
   is not a proof. The case generator checks it on every bench case (flush
   is marked as below it), but no bench run drives an overflow at a frame's
   first data symbol.
+- The Liberty views give each output's late clock-to-output only, so a
+  hold check at the chip on an output of the macro is optimistic by the
+  difference between early and late arrival (doc/integration.rst, section
+  Hand-off views); the macro's own output hold at FF is +44.0 ps in
+  route-15. The SRAM macros' timing views are typical only, so paths
+  through them, and power and IR drop, are estimates.
 - About 10 % of each memory wrapper's cells are placed in the central region
   rather than in their channel (runs/place-1.rst).
 - The specification's locked `cells = 100000` is twice the requirement's
