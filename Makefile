@@ -79,6 +79,7 @@ ci:
 
 ci-function:
 	$(MAKE) --no-print-directory -j1 function
+	$(MAKE) --no-print-directory own-interlock
 
 ci-flow:
 	$(MAKE) --no-print-directory -j1 place check-floorplan early

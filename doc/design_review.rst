@@ -135,7 +135,9 @@ freeze.
      - schedule model (model/schedule.py) word check on back-to-back 16APSK
        normal frames and on frames cut short, bench runs apsk16 and workload,
        and bench run review, in which the interlock holds the writer of ring 0
-       and both forward slots read that ring at once
+       and both forward slots read that ring at once; the interlock check
+       (scripts/check_interlock.sh) fails unless run review passes with the
+       interlock holding at least one injection turn (198 on d508c34)
    * - R14
      - A frame start in the first cycle after reset selects a table entry
        whose contents after reset were not stated, and clock gates that are

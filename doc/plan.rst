@@ -920,7 +920,9 @@ cycles in the relative timing of the backward and forward passes can let
 the first track finish before the third starts, and the placement then
 avoids the stall. The bench run would still pass, so a timing change in
 the recursions must be followed by a check that the interlock still
-binds.
+binds. ``scripts/check_interlock.sh`` is that check: it runs bench run
+review on the RTL with a monitor beside the bench and fails unless the run
+passes with the interlock holding at least one injection turn.
 
 A ring holds three tracks because two are too few for short frames. With two
 tracks per ring, where track ``k-1`` must be completely read before track

@@ -72,6 +72,16 @@ copies, outside the repository.
      - ``chain 2: 2102 flip-flops, 1165 state errors, 1551 of 2105 scan_out
        bits wrong`` and ``FAIL scan: a chain is broken or out of order``,
        exit 1; the other seven chains stay clean
+   * - Interlock binding (``scripts/check_interlock.sh``)
+     - bench run qpsk, whose standard frames never bind the interlock, in
+       place of run review; a scratch copy of the RTL with the ring's write
+       permission tied high
+     - ``ring 0 held 0 of 20880 ready injection turns`` and ``FAIL
+       interlock: the write interlock held no injection turn in run qpsk``,
+       exit 1; ``cycle 64458: symbol tdata 1811a tuser 0c8, expected line
+       21190`` and ``FAIL interlock: run review does not pass``, exit 1. On
+       the RTL of d508c34 run review passes with ring 0 holding 198 of
+       13,523 ready injection turns
 
 The summary of the detailed router's violations (``scripts/drc_summary.py``,
 ``make route-summary``) is a report rather than a check, but it fails on a

@@ -10,11 +10,16 @@ own_floorplan = $(MAKE) --no-print-directory -f /opt/orfs/flow/Makefile DESIGN_C
 	REPORTS_DIR=$(OWN_DIR)/reports OBJECTS_DIR=$(OWN_DIR)/objects NUM_CORES=$(OWN_CORES) \
 	VERILOG_FILES="$(sort $(wildcard rtl/*.v))" CHECK_ODB=$(OWN_FINAL_ODB)
 
-.PHONY: own-checks own-fourstate own-layout own-clock own-wrapper own-scan
+.PHONY: own-checks own-fourstate own-layout own-clock own-wrapper own-scan own-interlock
 
 own-fourstate:
 	@mkdir -p $(OWN_DIR)
 	set -o pipefail; scripts/check_fourstate.sh 2>&1 | tee $(OWN_DIR)/fourstate.log
+
+# bench run review on the RTL must still bind the phase-track rings' write interlock
+own-interlock:
+	@mkdir -p $(OWN_DIR)
+	set -o pipefail; INTERLOCK_OUT=$(OWN_DIR)/interlock INTERLOCK_JOBS=$(OWN_CORES) scripts/check_interlock.sh 2>&1 | tee $(OWN_DIR)/interlock.log
 
 own-layout:
 	@mkdir -p $(OWN_DIR)
@@ -36,7 +41,7 @@ own-scan:
 # every check runs, and the target fails if any of them failed
 own-checks:
 	@status=0; \
-	for target in own-fourstate own-layout own-clock own-wrapper own-scan; do \
+	for target in own-fourstate own-interlock own-layout own-clock own-wrapper own-scan; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status

@@ -103,7 +103,8 @@ It runs the model's own checks (`make model-check`: arithmetic self-check,
 constellation check, schedule model), regenerates the vectors and compares
 them with the committed ones (`make check-vectors`), runs
 `signoff run signoff/carrier_recovery.toml --only lock,design,bench,coverage,mutants`
-(`make function`, on four cores beside the flow), the flow through placement
+(`make function`, on four cores beside the flow) followed by the interlock
+check (`make own-interlock`), the flow through placement
 with its checks (`make place`), the floorplan and scan check
 (`make check-floorplan`, which also traces the eight chains) and
 `signoff run --early` on the placed database (`make early`).
@@ -120,6 +121,7 @@ modes at every corner, and then the project's own scripts (`make own-checks`):
 | `scripts/clock_report.tcl` | clock insertion delay and skew at SS, TT and FF from the routed, extracted design, against 350 ps and 80 ps |
 | `scripts/check_wrapper_margin.tcl` | margin of the SRAM wrapper read paths against the planned 316 ps macro read |
 | `scripts/scan_shift.sh` | scan shift simulation of the final netlist through every chain, failing on a broken or misordered chain |
+| `scripts/check_interlock.sh` | bench run review on the RTL with a monitor beside the bench: the run must pass and the phase-track rings' write interlock must hold at least one injection turn (also run by `make ci`) |
 
 Each was seen to fail on a bad input (runs/own_checks.rst), and each fails
 when it cannot run. Other targets: `make synth`, `make floorplan`, `make cts`,
@@ -172,11 +174,13 @@ to the rebuilt ones; it is run on the layout that is released.
   could move.
 - The phase-track ring's write interlock binds in the RTL on one stimulus
   within the input contract (bench run review: frames cut short to 2,590,
-  1,390, 750 and 1,750 data symbols, 198 held injections), and the run fails
-  with the interlock tied open. With standard frames it has never bound. A
-  change of about 30 cycles in the relative timing of the two passes would
-  let the review run pass without the interlock binding, and no check
-  reports the hold.
+  1,390, 750 and 1,750 data symbols, 198 held injection turns), and the run
+  fails with the interlock tied open. With standard frames it has never
+  bound. A change of about 30 cycles in the relative timing of the two
+  passes would let the review run pass without the interlock binding; the
+  interlock check (`scripts/check_interlock.sh`, in `make ci` and
+  `make own-checks`) then fails, but no stimulus that binds it with other
+  timings is in the bench.
 - The input contract's segment spacing (5,040 data symbols over five
   successive segments) was derived with the schedule model on sampled
   streams, with 96 data symbols of margin over the smallest safe value; it
