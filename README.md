@@ -140,7 +140,7 @@ to the rebuilt ones; it is run on the layout that is released.
 | Folder | Contents |
 |---|---|
 | rtl/ | hand-written Verilog, one module per file; top `carrier_recovery` |
-| tb/ | the self-checking bench `carrier_recovery_tb`, and the four-state bench with its cell models |
+| tb/ | the self-checking bench `carrier_recovery_tb`, the four-state bench with its cell models, and the interlock monitor of `scripts/check_interlock.sh` |
 | model/ | bit-exact reference model, DVB-S2 stimulus generator, schedule model |
 | tests/cases/ | bench vectors written by `model/make_cases.py` |
 | constraints/ | SDC for the modes `func` (909 ps) and `shift` (10 ns), and the flow's SDC |
