@@ -41,8 +41,10 @@ release bars judge the sign-off command's checks, and the project's own
 layout check stays open beside them. `signoff lock` passes on the
 repository's copy of the limits.
 
-`make ci` passed on a clean clone of commit 109eb9f on this machine in
-17 minutes, beside the first stages of the release build.
+`.ci/run` (`make ci`) passed on a clean clone of commit 1cce8e5 on this
+machine in 19 minutes (1,137 s), with an empty HOME and the flow at 3
+threads beside a second release build; `make ci` on 109eb9f, the release
+layout's flow, passed in 17 minutes.
 
 **RTL freeze.** The RTL is frozen at commit d508c34, the last commit that
 changed `rtl/`. The outline frozen with it is 414.72 x 105.57 um. A later RTL
