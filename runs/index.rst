@@ -386,3 +386,13 @@ the clock tree.
      - 0 beyond the stock rules (93 of 462 windows); router 0 after 6 passes
      - 43,782 (414.72 x 105.57)
      - route-15.rst
+   * - route-16
+     - a595458 clone (route-15's flow and views)
+     - ``make signoff`` in one command from an empty build folder: SIGNOFF PASS, 7,882 s
+     - +21.4 at SS, sign-off
+     - 0
+     - +9.1 at FF, sign-off
+     - 0
+     - 0 beyond the stock rules (93 of 462 windows); router 0 after 6 passes
+     - 43,782 (414.72 x 105.57)
+     - route-16.rst

@@ -28,8 +28,12 @@ recorded in runs/signoff.csv by commit 51a30dd, which is release 1.0
 (runs/route-15.rst). `make signoff`'s steps took 2 h 18 min (8,273 s) on
 this machine: 1 h 29 min to GDS and views, 31 min of `signoff run`, 15 min
 of own checks and 2.5 min of views check. Detailed routing reached 0
-violations after six passes in 21 minutes. Figures come from route-15
-unless the table names another run.
+violations after six passes in 21 minutes. `make signoff` as one command
+on a clean clone of a595458 (route-16) rebuilt the same layout and views,
+read SIGNOFF PASS with 29 checks (the recorded figures and the committed
+views held to the rebuilt ones among them) and took 2 h 11 min (7,882 s);
+it exits with status 2 because the own layout check below fails. Figures
+come from route-15 unless the table names another run.
 
 One target is open: the project's own layout check fails on seven
 s_axis_tuser pins that lie west of the input stage's and framer's cells.
@@ -82,7 +86,7 @@ change needs a reason from a report, a review or a failing test.
 | Vt mix | SLVT at most 28 % of cells | 5.23 % of 76,893 cells | `make own-checks` on route-15 |
 | SRAM read against the planned 316 ps (R9) | margin not negative | every read path keeps its margin, least 344.4 ps (typical-only macro view, estimate) | `make own-checks` on route-15 |
 | Hand-off views | model within 5 ps, pin order, abutment, committed views equal the rebuilt | model agreement within 0.88 ps at SS, TT and FF; pin order and abutment pass; rebuilt 5 of 5 | `make views-check`, `signoff run` on route-15 |
-| `make signoff` wall time | at most 5 h | 2 h 18 min (8,273 s) from an empty build folder, as the sum of its steps | route-15 |
+| `make signoff` wall time | at most 5 h | 2 h 11 min (7,882 s) from an empty build folder on a clean clone, one command; 2 h 18 min (8,273 s) as the sum of route-15's steps | route-16 (a595458), route-15 |
 
 Figures that rest on the fakeram macros' typical-only timing view are
 estimates. The workload offers exactly 0.5 data symbols per cycle, so its
