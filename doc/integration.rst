@@ -49,6 +49,16 @@ Each OpenROAD session reads the whole layout, and two sessions at once
    * - ``carrier_recovery.pins``
      - Pin order
 
+All hand-off files should come from one build. Route-15, the release, was
+built on the project's machine, and a second build there (route-16)
+repeated it file for file. A build on another machine of the same kind
+gave a different routed layout that met every limit, with Liberty figures
+about 1 ps from route-15's (run record *rebuild-1*): the stage databases
+carry an internal object order that depends on how the multithreaded
+steps ran, and the detailed router follows it. The committed views match
+only a build that reproduces route-15, so the views of a build must never
+be mixed with the GDS, netlist or SPEF of another.
+
 The LEF, the three Liberty files and the pin order are also committed under
 ``views/``. ``make views-commit`` copies the rebuilt views over them, and
 sign-off holds the committed views equal to the rebuilt ones. The committed
@@ -452,7 +462,10 @@ Sign-off of route-15
 
 ``signoff run`` on route-15 ended in **SIGNOFF PASS** with 28 checks passed,
 in both modes at SS, TT and FF; lock, frozen, antenna, levels, faults and
-record had nothing to judge there.
+record had nothing to judge there. The project's own layout check fails
+(below), and the requirements call the design signed off only when the
+sign-off command passes and the project's own scripts pass as well, so
+release 1.0 is not signed off by that definition.
 
 .. list-table:: Timing and slew on route-15
    :header-rows: 1

@@ -42,6 +42,13 @@ flow_route_inputs = $(flow_results)/4_cts.odb flow/route.mk flow/global_route_pr
 flow_eco_inputs = $(flow_results)/5_2_route.odb flow/eco_extract.tcl flow/eco.tcl flow/padding.tcl
 flow_final_inputs = $(ROUTED_ODB) flow/final_pre.tcl
 
+# each stage logs the md5 of the files it wrote, so two builds can be compared stage by stage
+define flow_record
+	@mkdir -p $(flow_hashes)
+	@cd $(flow_results) && md5sum $(2) > $(abspath $(flow_hashes))/$(1).md5
+	@sed 's/^/stage $(1): /' $(flow_hashes)/$(1).md5
+endef
+
 define flow_hash
 	@mkdir -p $(@D)
 	@{ echo '$(FLOW_RTL) $(flow_dont_use)'; cat $(1); } | sha256sum > $@.new
@@ -81,19 +88,23 @@ $(flow_hashes)/final: $(ROUTED_ODB) flow-always
 $(flow_results)/1_synth.v: $(flow_hashes)/synth
 	$(orfs) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(flow_results)/1_2_yosys.v $@
+	$(call flow_record,synth,1_synth.v 1_synth.sdc)
 
 $(flow_results)/2_floorplan.odb: $(flow_hashes)/floorplan
 	$(orfs) run RUN_SCRIPT=flow/outline.tcl RUN_LOG_NAME_STEM=2_0_outline
 	$(orfs) do-floorplan "DIE_AREA=$$(sed -n 's/^DIE_AREA=//p' $(flow_results)/2_0_outline.txt)" \
 		"CORE_AREA=$$(sed -n 's/^CORE_AREA=//p' $(flow_results)/2_0_outline.txt)"
 	$(orfs) run RUN_SCRIPT=flow/checks.tcl RUN_LOG_NAME_STEM=2_5_checks CHECK_STAGE=floorplan
+	$(call flow_record,floorplan,2_1_floorplan.odb 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb 2_floorplan.odb)
 
 $(PLACED_ODB): $(flow_hashes)/place
 	$(orfs) do-place
 	$(orfs) run RUN_SCRIPT=flow/checks.tcl RUN_LOG_NAME_STEM=3_6_checks CHECK_STAGE=place
+	$(call flow_record,place,3_3_place_gp.odb 3_4_place_resized.odb 3_place.odb)
 
 $(flow_results)/4_cts.odb: $(flow_hashes)/cts
 	$(orfs_cts) do-cts
+	$(call flow_record,cts,4_1_cts.odb 4_cts.odb)
 
 # the router runs to completion (the platform's limit of 64 passes); DRT_ITERATIONS=0 stops after
 # the first pass, which is how placement changes are judged
@@ -104,15 +115,18 @@ $(flow_results)/5_2_route.odb: $(flow_hashes)/route
 	$(orfs_route) do-5_1_grt
 	$(orfs_route) do-5_2_route NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS) \
 		SKIP_ANTENNA_REPAIR_POST_DRT=$(if $(filter-out 64,$(DRT_ITERATIONS)),1,0)
+	$(call flow_record,route,5_1_grt.odb route.guide 5_2_route.odb)
 
 # extraction rewrites the wires, so it runs in a session of its own ahead of the ECO, which
 # also places the fill cells that the flow's own route stage would
 $(ROUTED_ODB): $(flow_hashes)/eco
 	$(orfs_route) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(orfs_route) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_REPAIR=$(ECO_REPAIR)
+	$(call flow_record,eco,5_route.odb)
 
 $(FINAL_ODB) $(FINAL_GDS) &: $(flow_hashes)/final
 	$(orfs_route) do-finish do-gds
+	$(call flow_record,final,6_1_fill.odb 6_final.odb 6_final.def 6_final.v)
 
 .PHONY: synth floorplan place cts route eco final check-floorplan
 synth: $(flow_results)/1_synth.v
@@ -124,6 +138,11 @@ eco: $(ROUTED_ODB)
 final: $(FINAL_ODB) $(FINAL_GDS)
 
 # the detailed router's violations by type, layer and place
+# every stage's md5 in one list, for comparing two builds
+.PHONY: stage-hashes
+stage-hashes:
+	@cat $(addprefix $(flow_hashes)/,$(addsuffix .md5,synth floorplan place cts route eco final))
+
 .PHONY: route-summary
 route-summary: $(flow_results)/5_2_route.odb
 	python3 scripts/drc_summary.py $(flow_reports)/5_route_drc.rpt

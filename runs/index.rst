@@ -396,3 +396,13 @@ the clock tree.
      - 0 beyond the stock rules (93 of 462 windows); router 0 after 6 passes
      - 43,782 (414.72 x 105.57)
      - route-16.rst
+   * - rebuild-1
+     - 54057af clone on a second machine (EPYC family 23)
+     - ``make signoff`` in one command from an empty build folder: SIGNOFF FAIL on ``rebuilt`` alone, 11,951 s; layout parts from route-15 at detailed routing
+     - +21.4 at SS, sign-off
+     - 0
+     - +10.2 at FF, sign-off
+     - 0
+     - router 0 after 6 passes (17,130 in the first)
+     - 43,782 (414.72 x 105.57)
+     - rebuild-1.rst

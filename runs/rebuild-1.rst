@@ -1,0 +1,140 @@
+rebuild-1: release 1.0 built on a second machine
+================================================
+
+``make signoff`` was run once on a clean clone of commit 54057af, with an
+empty build folder and nothing else running, on a second machine of the
+project's kind: 15 cores of an AMD EPYC of family 23 model 1 (AVX2 and FMA,
+no AVX-512), glibc 2.41 and Yosys 0.69+post. The release layout (route-15)
+and its repeat (route-16) were built on the project's own machine, 15 cores
+of an AMD EPYC of family 25 model 1 with the same tools. The run took
+11,951 s (3 h 19 min) and exited with status 2. ``signoff run`` read SIGNOFF
+FAIL with 28 checks passed: ``rebuilt`` failed on the three Liberty files
+(134, 131 and 127 entries at SS, TT and FF, about 1 ps each, for example
+``rst_n`` rise constraint at FF 106.27 ps committed and 107.46 ps rebuilt),
+while the LEF and the pin order equalled the committed ones and ``record``
+held 16 of 16 figures. The own layout check failed on the seven
+s_axis_tuser pins, as on route-15.
+
+Stage by stage
+--------------
+
+The second machine's figures are those reported from its run. The project's
+are route-15's and route-16's, which are equal in every file below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage output
+     - route-15 and route-16
+     - second machine
+   * - ``1_synth.v``
+     - 14dbb146...
+     - equal
+   * - placement: HPWL, setup after detailed placement
+     - 527,405.9 um, -78.88 ps
+     - equal
+   * - ``3_place.odb``
+     - 8bbe31c8...
+     - c61fab75...
+   * - clock tree: taps, branches, leaf buffers, gate copies, hold buffers
+     - 32, 161, 584, 664, 1,768
+     - equal
+   * - ``4_cts.odb``
+     - b32e3dee...
+     - 90d38b09...
+   * - global route: usage, overflow
+     - 1,204,573 of 5,110,210 (23.57 %), 0
+     - equal
+   * - ``route.guide``
+     - c63a2fba...
+     - equal
+   * - ``5_1_grt.odb``
+     - 798009f6...
+     - 43c057c3...
+   * - detailed route, violations after passes 0 to 6
+     - 17,238, 1,711, 719, 5, 2, 2, 0
+     - 17,130, 1,684, 683, 5, 2, 2, 0
+   * - ``5_2_route.odb``
+     - 7e452b93...
+     - ae290628...
+   * - ECO before repair: slew pins, setup, hold
+     - 35, +21.30 ps, +9.93 ps
+     - 23, +21.42 ps, +10.32 ps
+   * - sign-off setup at SS, hold at FF
+     - +21.358 ps, +9.113 ps
+     - +21.425 ps, +10.204 ps
+   * - clock insertion, skew at SS / TT / FF
+     - 274.0 / 224.7 / 200.0 ps, 60.0 / 52.2 / 49.5 ps
+     - 274.8 / 225.5 / 200.9 ps, 61.1 / 53.3 / 50.6 ps
+   * - model agreement at SS / TT / FF
+     - -0.88 / -0.85 / -0.80 ps
+     - -0.94 / -0.90 / -0.86 ps
+   * - ``make signoff`` wall time
+     - 7,882 s (route-16)
+     - 11,951 s
+
+Every figure agrees up to global route and the routing guide is the same
+file, yet the stage databases differ from ``3_place.odb`` on. The layouts
+part in the first pass of the detailed router.
+
+Where the builds part
+---------------------
+
+Four runs on the project's machine (the run folders ``exp16`` of this
+record, not kept) locate it.
+
+* Detailed routing was run again from route-15's ``5_1_grt.odb`` and
+  ``route.guide``, with the router at 12 threads as in the flow, invoked
+  through the ORFS Makefile directly instead of the project's, from another
+  folder, with another environment and beside other jobs (load about 8).
+  It wrote a ``5_2_route.odb`` equal to route-15's (7e452b93...) in 857 s,
+  with the same violation counts after every pass. The router repeats given
+  the same database.
+* Global placement (the flow's ``3_3_place_gp`` step, 8 threads) was run
+  four times from route-15's ``3_2_place_iop.odb``. Each wrote a database
+  whose DEF (every instance, place, orientation, net and the order of the
+  pins on each net) equals route-15's, yet whose bytes differ from
+  route-15's in 28 to 54 places: d85cda90... (within the whole placement
+  target), 8131516b... twice, and e4882e8e... beside a detailed route of
+  another job. The places hold object links of the database's tables (such
+  as the order of freed slots, which decides the index that the next new
+  object takes), not geometry. Two runs one after the other gave the same
+  bytes, and a run under another load did not.
+* A process environment 3,000 characters longer and another output path
+  left a read and write of a database unchanged, and one 200 characters
+  longer left a global placement unchanged.
+
+So the stage databases carry internal order that depends on how the
+multithreaded steps ran, beyond what their content fixes, and the detailed
+router, which is repeatable on identical input, takes different decisions
+on databases that differ only in that order. On the project's machine the
+steps ran alike in route-15 and route-16, which are equal file for file.
+On the second machine, whose run took half as long again (11,951 s against
+7,882 s), they did not, from placement on.
+
+This is a property of the tools, not of the project's settings. No
+variable, path or environment value that the flow passes changes it, and
+the thread counts are pinned (``FLOW_CORES`` = 8, ``ROUTE_CORES`` = 12).
+Running every multithreaded step on one thread would remove the timing
+dependence only if each step's internal order then follows its content,
+which was not tested, and would take the flow well past its 5-hour budget.
+Rebuilding the database from its DEF before detailed routing would fix the
+order from the content alone; it changes the release's flow and layout, so
+it was not tried on release 1.0.
+
+What follows
+------------
+
+* The released layout, GDS, netlist, SPEF and views are route-15's, built on
+  the project's machine. The committed LEF, Liberty and pin-order files are
+  route-15's views.
+* ``rebuilt`` holds only where a build reproduces route-15. A build that
+  parts from it, as on the second machine, is a different layout that may
+  still meet every limit (the second machine's met all but ``rebuilt``), but
+  its Liberty is its own.
+* The chip team takes the GDS, netlist, SPEF, SDC and views from one build,
+  ``build/flow/views/`` after ``make signoff``, and never combines the
+  committed Liberty with a GDS from another build.
+* The flow now writes the md5 of each stage's output files to
+  ``build/flow/hashes/STAGE.md5`` and prints them (``make stage-hashes``
+  lists them all), so two builds can be compared stage by stage.

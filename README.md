@@ -20,30 +20,41 @@ recursions and streamer in the central region.
 
 ## Status
 
-The design is **signed off**: `signoff run signoff/carrier_recovery.toml`
-reads **SIGNOFF PASS** (28 checks passed) in both modes at SS, TT and FF on
-run route-15, the flow of commit 109eb9f built from an empty build folder,
-with the hand-off views renewed from it in commit ddcefed and the verdict
-recorded in runs/signoff.csv by commit 51a30dd, which is release 1.0
-(runs/route-15.rst). `make signoff`'s steps took 2 h 18 min (8,273 s) on
-this machine: 1 h 29 min to GDS and views, 31 min of `signoff run`, 15 min
-of own checks and 2.5 min of views check. Detailed routing reached 0
-violations after six passes in 21 minutes. `make signoff` as one command
-on a clean clone of a595458 (route-16) rebuilt the same layout and views,
-read SIGNOFF PASS with 29 checks (the recorded figures and the committed
-views held to the rebuilt ones among them) and took 2 h 11 min (7,882 s);
-it exits with status 2 because the own layout check below fails. Figures
-come from route-15 unless the table names another run.
+`signoff run signoff/carrier_recovery.toml` reads **SIGNOFF PASS** (28
+checks passed) in both modes at SS, TT and FF on run route-15, the flow of
+commit 109eb9f built from an empty build folder, with the hand-off views
+renewed from it in commit ddcefed and the verdict recorded in
+runs/signoff.csv by commit 51a30dd, which is release 1.0
+(runs/route-15.rst). One of the project's own checks fails: the layout
+check finds seven s_axis_tuser pins west of the input stage's and framer's
+cells. Three different placements missed it (runs/place-5.rst,
+place-6.rst, place-7.rst), and it is the one row of signoff/pending. The
+requirements call the design signed off when one `make signoff` run gives
+SIGNOFF PASS and the project's own scripts pass, so by that definition
+**the design is not signed off**. `signoff run --release`, the release
+bars, on route-15's layout and the commit that recorded it read SIGNOFF
+PASS with 29 checks passed; those bars judge the sign-off command's checks
+only. `signoff lock` passes on the repository's copy of the limits.
 
-One target is open: the project's own layout check fails on seven
-s_axis_tuser pins that lie west of the input stage's and framer's cells.
-Three different placements missed it (runs/place-5.rst, place-6.rst,
-place-7.rst), and it is the one row of signoff/pending. `signoff run --release`, the
-release bars, on route-15's layout and the commit that recorded it read
-SIGNOFF PASS with 29 checks passed, the recorded figures among them; the
-release bars judge the sign-off command's checks, and the project's own
-layout check stays open beside them. `signoff lock` passes on the
-repository's copy of the limits.
+`make signoff`'s steps took 2 h 18 min (8,273 s) for route-15 on the
+project's machine (15 cores, AMD EPYC family 25 model 1): 1 h 29 min to GDS
+and views, 31 min of `signoff run`, 15 min of own checks and 2.5 min of
+views check. `make signoff` as one command on a clean clone of a595458
+(route-16, same machine) rebuilt the same layout and views file for file,
+read SIGNOFF PASS with 29 checks and took **2 h 11 min** (7,882 s); it
+exits with status 2 because of the own layout check. On a second machine
+of the same kind (15 cores, AMD EPYC family 23 model 1) `make signoff` on a
+clean clone of 54057af took **3 h 19 min** (11,951 s) and built a
+different layout (runs/rebuild-1.rst): every figure agrees up to global
+route, but the stage databases differ in internal object order from
+placement on, and the detailed router, which repeats exactly on one
+database, routes them differently. Its sign-off failed `rebuilt` alone (its
+Liberty lies about 1 ps from the committed views) and met every other
+limit. The committed views therefore hold only for a build that reproduces
+route-15; the chip team takes the GDS, netlist, SPEF, SDC and views from
+one build (`build/flow/views/`). The flow logs each stage's md5
+(`make stage-hashes`) so that two builds can be compared. Figures come from
+route-15 unless the table names another run.
 
 `.ci/run` (`make ci`) passed on a clean clone of commit 1cce8e5 on this
 machine in 19 minutes (1,137 s), with an empty HOME and the flow at 3
@@ -86,7 +97,7 @@ change needs a reason from a report, a review or a failing test.
 | Vt mix | SLVT at most 28 % of cells | 5.23 % of 76,893 cells | `make own-checks` on route-15 |
 | SRAM read against the planned 316 ps (R9) | margin not negative | every read path keeps its margin, least 344.4 ps (typical-only macro view, estimate) | `make own-checks` on route-15 |
 | Hand-off views | model within 5 ps, pin order, abutment, committed views equal the rebuilt | model agreement within 0.88 ps at SS, TT and FF; pin order and abutment pass; rebuilt 5 of 5 | `make views-check`, `signoff run` on route-15 |
-| `make signoff` wall time | at most 5 h | 2 h 11 min (7,882 s) from an empty build folder on a clean clone, one command; 2 h 18 min (8,273 s) as the sum of route-15's steps | route-16 (a595458), route-15 |
+| `make signoff` wall time | at most 5 h | 2 h 11 min (7,882 s) from an empty build folder on a clean clone, one command, on the project's machine (EPYC family 25); 3 h 19 min (11,951 s) on a second machine (EPYC family 23), which built a different layout; 2 h 18 min (8,273 s) as the sum of route-15's steps | route-16 (a595458), rebuild-1 (54057af), route-15 |
 
 Figures that rest on the fakeram macros' typical-only timing view are
 estimates. The workload offers exactly 0.5 data symbols per cycle, so its
