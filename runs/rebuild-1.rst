@@ -100,6 +100,16 @@ record, not kept) locate it.
   as the order of freed slots, which decides the index that the next new
   object takes), not geometry. Two runs one after the other gave the same
   bytes, and a run under another load did not.
+* From the fourth of those global placements (DEF equal to route-15's, 28
+  bytes different), the rest of the flow to detailed routing was run at
+  the flow's thread counts: resizing, detailed placement, clock tree,
+  global route and detailed route, 1,725 s. The routing guide came out
+  equal to route-15's (c63a2fba...) and every stage database different
+  (``3_place.odb`` a724d37f..., ``4_cts.odb`` fa81ed21...,
+  ``5_1_grt.odb`` 1b72941f...), and the detailed router went 16,955,
+  1,700, 643, 7, 4, 4, 0 (``5_2_route.odb`` 223b3964...). That is the
+  second machine's pattern, reproduced on the project's machine from a
+  database that differs from route-15's in internal order alone.
 * A process environment 3,000 characters longer and another output path
   left a read and write of a database unchanged, and one 200 characters
   longer left a global placement unchanged.
@@ -107,8 +117,9 @@ record, not kept) locate it.
 So the stage databases carry internal order that depends on how the
 multithreaded steps ran, beyond what their content fixes, and the detailed
 router, which is repeatable on identical input, takes different decisions
-on databases that differ only in that order. On the project's machine the
-steps ran alike in route-15 and route-16, which are equal file for file.
+on databases that differ only in that order. Route-15 and route-16, equal
+file for file, ran with little else on the machine; the runs above ran
+beside other jobs and parted from them in the same way.
 On the second machine, whose run took half as long again (11,951 s against
 7,882 s), they did not, from placement on.
 

@@ -48,7 +48,9 @@ clean clone of 54057af took **3 h 19 min** (11,951 s) and built a
 different layout (runs/rebuild-1.rst): every figure agrees up to global
 route, but the stage databases differ in internal object order from
 placement on, and the detailed router, which repeats exactly on one
-database, routes them differently. Its sign-off failed `rebuilt` alone (its
+database, routes them differently. A global placement run beside other
+jobs on the project's machine parted from route-15 in the same way. The second machine's
+sign-off failed `rebuilt` alone (its
 Liberty lies about 1 ps from the committed views) and met every other
 limit. The committed views therefore hold only for a build that reproduces
 route-15; the chip team takes the GDS, netlist, SPEF, SDC and views from
