@@ -70,8 +70,17 @@ $(flow_hashes)/place: $(flow_results)/2_floorplan.odb flow-always
 $(flow_hashes)/cts: $(PLACED_ODB) flow-always
 	$(call flow_hash,$(flow_cts_inputs))
 
+# ROUTE_FROM_DEF=1 rebuilds the global-route database from its DEF and guides ahead of detailed
+# routing. The stage databases carry an object order that follows how the multithreaded steps ran,
+# and the detailed router follows that order, so two builds with equal content could route apart
+# (runs/rebuild-1.rst); read back from the DEF, both gave one database. It changes the routing, so
+# release 1.0 is built without it
+ROUTE_FROM_DEF ?= 0
+route_from_def = $(filter 1,$(ROUTE_FROM_DEF))
+
 $(flow_hashes)/route: $(flow_results)/4_cts.odb flow-always
-	$(call flow_hash,$(flow_route_inputs) <(echo DRT_ITERATIONS=$(DRT_ITERATIONS) ROUTE_CORES=$(ROUTE_CORES)))
+	$(call flow_hash,$(flow_route_inputs) $(if $(route_from_def),flow/route_def_write.tcl flow/route_def_read.tcl) \
+		<(echo DRT_ITERATIONS=$(DRT_ITERATIONS) ROUTE_CORES=$(ROUTE_CORES)$(if $(route_from_def), ROUTE_FROM_DEF=1)))
 
 # setup, hold, slew and capacitance repair on the routed database (flow/eco.tcl); ECO_REPAIR=0
 # keeps the routed database as it is and only places the fill
@@ -113,6 +122,8 @@ ROUTE_CORES ?= 12
 
 $(flow_results)/5_2_route.odb: $(flow_hashes)/route
 	$(orfs_route) do-5_1_grt
+	$(if $(route_from_def),$(orfs_route) run RUN_SCRIPT=flow/route_def_write.tcl RUN_LOG_NAME_STEM=5_1_grt_def)
+	$(if $(route_from_def),$(orfs_route) run RUN_SCRIPT=flow/route_def_read.tcl RUN_LOG_NAME_STEM=5_1_grt_read)
 	$(orfs_route) do-5_2_route NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS) \
 		SKIP_ANTENNA_REPAIR_POST_DRT=$(if $(filter-out 64,$(DRT_ITERATIONS)),1,0)
 	$(call flow_record,route,5_1_grt.odb route.guide 5_2_route.odb)

@@ -126,12 +126,48 @@ On the second machine, whose run took half as long again (11,951 s against
 This is a property of the tools, not of the project's settings. No
 variable, path or environment value that the flow passes changes it, and
 the thread counts are pinned (``FLOW_CORES`` = 8, ``ROUTE_CORES`` = 12).
-Running every multithreaded step on one thread would remove the timing
-dependence only if each step's internal order then follows its content,
-which was not tested, and would take the flow well past its 5-hour budget.
-Rebuilding the database from its DEF before detailed routing would fix the
-order from the content alone; it changes the release's flow and layout, so
-it was not tried on release 1.0.
+
+Reading the database back from its DEF
+--------------------------------------
+
+A database written from a DEF takes its object order from the DEF, which
+follows the content alone. Route-15's ``5_1_grt.odb`` and the one of the
+rerun above (same guide, different bytes) were each written to DEF, read
+back with the technology and cell LEFs and the routing guide
+(``read_def``, ``read_guides``) into a fresh database, and routed with the
+flow's router settings at 12 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - DEF
+     - Database read back
+     - Detailed route, passes 0 to 6
+     - ``5_2_route.odb``
+   * - route-15's global route
+     - 17753a3a...
+     - dcd44053...
+     - 17,007, 1,830, 760, 11, 6, 6, 0
+     - 9fd8aa89...
+   * - the rerun's global route
+     - 17753a3a...
+     - dcd44053...
+     - the same
+     - 9fd8aa89...
+
+The two builds that had parted routed to the same file. The flow now has
+this step as an option, ``ROUTE_FROM_DEF=1`` (``flow/route_def_write.tcl``
+and ``flow/route_def_read.tcl`` between global and detailed routing). It
+changes the routing of release 1.0 (17,007 violations in the first pass
+against 17,238), and release 1.0's scripts must keep rebuilding its
+database, so it is off by default and release 1.0 stays as built. A release
+built with it rebuilds its layout wherever the stages before global
+routing give the same content, which every build here and on the second
+machine did. The step was not run through a whole release build, through
+the ECO stage or on the second machine. Running every multithreaded step
+on one thread was not tried, since it would take the flow well past its
+5-hour budget.
 
 What follows
 ------------

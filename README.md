@@ -49,7 +49,11 @@ different layout (runs/rebuild-1.rst): every figure agrees up to global
 route, but the stage databases differ in internal object order from
 placement on, and the detailed router, which repeats exactly on one
 database, routes them differently. A global placement run beside other
-jobs on the project's machine parted from route-15 in the same way. The second machine's
+jobs on the project's machine parted from route-15 in the same way, and
+reading the global-route database back from its DEF before detailed
+routing made the two route to the same file. The flow has that step as an
+option (`ROUTE_FROM_DEF=1`), off by default because it changes release
+1.0's routing. The second machine's
 sign-off failed `rebuilt` alone (its
 Liberty lies about 1 ps from the committed views) and met every other
 limit. The committed views therefore hold only for a build that reproduces
