@@ -71,10 +71,18 @@ corner's clock to output. They model the functional mode, with ``scan_en``
 held at 0, and ``scan_en`` has no arc. Each other input has a setup and a
 hold arc to the rising edge of ``clk_core``, each output a clock-to-output
 table over its load, and ``clk_core`` its earliest and latest clock tree
-path. The clock-to-output tables give the late arrival alone. The early
-arrival is not in the models, and a hold check at the chip on an output of
-the macro is optimistic by the difference between the two. The models carry
-no derate and no clock uncertainty, and the chip applies its own.
+path. The clock-to-output tables give the late arrival. The earliest
+arrival at an output lies 14 to 27 ps before the latest at SS, 10 to 20 ps
+at TT and 8 to 16 ps at FF (route-15 and ECO 1 alike, ``scan_out[6]`` the
+widest), beyond
+the 5 ps allowed a boundary arc, so ``make views`` also writes an early view
+for each corner under ``early/``. It is the late view with each output's
+clock-to-output tables moved to the earliest arrival, and the chip reads it
+as the minimum library of the corner (in OpenSTA, ``read_liberty -min``) so
+that its hold checks on the macro's outputs are not optimistic. The early
+views of release 1.1 are committed under ``views/eco1/early/``; release 1.0
+was released without them. The models carry no derate and no clock
+uncertainty, and the chip applies its own.
 
 The models are written from the constraints of the ``func`` mode with the
 data inputs driven by ``BUFx4_ASAP7_75t_L``. The clock port has no driving

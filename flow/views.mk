@@ -9,11 +9,12 @@ views_hash = $(VIEWS_DIR)/inputs.hash
 views_sdc = $(views_name)_views.sdc
 views_libs = $(foreach corner,$(views_corners),$(views_name)_$(corner).lib)
 views_spefs = $(foreach corner,$(views_corners),$(views_name)_$(corner).spef)
+views_early = $(foreach corner,$(views_corners),$(VIEWS_DIR)/early/carrier_recovery_$(corner).lib)
 views_files = $(views_name).gds $(views_name).lef $(views_name).v $(views_name).pins $(views_libs) $(views_spefs) \
-	$(views_name)_func.sdc $(views_name)_shift.sdc $(views_sdc)
+	$(views_name)_func.sdc $(views_name)_shift.sdc $(views_sdc) $(views_early)
 views_inputs = $(FINAL_ODB) $(FINAL_GDS) constraints/carrier_recovery_func.sdc constraints/carrier_recovery_shift.sdc \
 	flow/views.mk scripts/write_views_spef.tcl scripts/write_views_lib.tcl scripts/write_views_abstract.tcl \
-	scripts/pin_order.tcl
+	scripts/pin_order.tcl scripts/output_spread.tcl scripts/write_views_early.py
 
 .PHONY: views views-check views-faults views-commit
 
@@ -56,6 +57,20 @@ $(views_libs): $(views_name)_%.lib: $(views_name)_%.spef $(views_sdc) $(views_ha
 		openroad -no_splash -exit scripts/write_views_lib.tcl > $(views_logs)/lib_$*.log 2>&1 \
 		|| { tail -20 $(views_logs)/lib_$*.log; exit 1; }
 
+# the late view gives each output its latest clock-to-output alone, and the earliest lies 14 to 27 ps
+# before it at SS on route-15, beyond the 5 ps allowed a boundary arc; the early view, which the
+# chip reads as its minimum library for hold, carries the earliest
+views_load = $$(sed -n 's/^set_load \([0-9.]*\) \[all_outputs\]$$/\1/p' $(views_sdc))
+
+$(views_early): $(VIEWS_DIR)/early/carrier_recovery_%.lib: $(views_name)_%.lib $(views_name)_%.spef $(views_sdc) $(views_hash)
+	@mkdir -p $(views_logs) $(@D)
+	MODEL_CORNER=$$(echo $* | tr a-z A-Z) MODEL_PLATFORM=$(VIEWS_PLATFORM) MODEL_ODB=$(FINAL_ODB) \
+		MODEL_SPEF=$(views_name)_$*.spef MODEL_SDC=$(views_sdc) MODEL_LOAD_FF=$(views_load) \
+		MODEL_THREADS=$(VIEWS_THREADS) openroad -no_splash -exit scripts/output_spread.tcl \
+		> $(views_logs)/spread_$*.log 2>&1 || { tail -20 $(views_logs)/spread_$*.log; exit 1; }
+	grep "^worst spread" $(views_logs)/spread_$*.log
+	python3 scripts/write_views_early.py $(views_name)_$*.lib $(views_logs)/spread_$*.log $* $@
+
 $(views_name).lef $(views_name).v &: $(views_hash)
 	@mkdir -p $(views_logs)
 	VIEWS_ODB=$(FINAL_ODB) VIEWS_LEF=$(views_name).lef VIEWS_NETLIST=$(views_name).v \
@@ -79,6 +94,7 @@ views-check: $(views_files)
 	python3 scripts/model_agreement.py --odb $(FINAL_ODB) --sdc $(views_sdc) --logs $(views_logs) \
 		--threads $(VIEWS_THREADS) \
 		$(foreach corner,$(views_corners),--corner $(corner) $(views_name)_$(corner).lib $(views_name)_$(corner).spef) \
+		$(foreach corner,$(views_corners),--early $(corner) $(VIEWS_DIR)/early/carrier_recovery_$(corner).lib) \
 		| tee $(views_logs)/model_agreement.log; \
 		test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	exit $$status
@@ -106,6 +122,16 @@ views-faults: $(views_files)
 	python3 scripts/model_agreement.py --odb $(FINAL_ODB) --sdc $(views_sdc) --logs $(views_faults) \
 		--threads $(VIEWS_THREADS) --corner ss $(views_faults)/carrier_recovery_ss.lib $(views_name)_ss.spef; \
 		$(call views_expect_failure,the model agreement)
+	awk '$$1 == "spread" && $$2 == "m_axis_tdata[3]" && $$3 == "rise" { $$6 = sprintf("%.3f", $$6 - 10) } { print }' \
+		$(views_logs)/spread_ss.log \
+		> $(views_faults)/spread_ss.log
+	! cmp -s $(views_faults)/spread_ss.log $(views_logs)/spread_ss.log
+	python3 scripts/write_views_early.py $(views_name)_ss.lib $(views_faults)/spread_ss.log ss \
+		$(views_faults)/carrier_recovery_ss_early.lib
+	python3 scripts/model_agreement.py --odb $(FINAL_ODB) --sdc $(views_sdc) --logs $(views_faults) \
+		--threads $(VIEWS_THREADS) --corner ss $(views_name)_ss.lib $(views_name)_ss.spef \
+		--early ss $(views_faults)/carrier_recovery_ss_early.lib; \
+		$(call views_expect_failure,the model agreement on the early view)
 	@echo "views-faults: every check failed on its broken copy"
 
 # the committed views follow the rebuilt ones; sign-off's rebuilt check holds them equal

@@ -209,6 +209,14 @@ def compare(corner, liberty, spef, arguments, load):
     log = os.path.join(arguments.logs, f"model_agreement_{corner.lower()}.log")
     model = liberty_arcs(liberty, load)
     block = block_arcs(corner, arguments.odb, spef, arguments.sdc, load, arguments.threads, log)
+    # the early view's clock-to-output arcs stand against the block's earliest arrivals
+    early = arguments.early.get(corner)
+    if early:
+        for (kind, name, edge), value in liberty_arcs(early, load).items():
+            if kind == "output":
+                model[("output_early", name, edge)] = value
+    else:
+        block = {key: value for key, value in block.items() if key[0] != "output_early"}
     problems = [f"{' '.join(key)} only in the Liberty" for key in sorted(set(model) - set(block))]
     problems += [f"{' '.join(key)} only in the block" for key in sorted(set(block) - set(model))]
     differences = sorted(((model[key] - block[key], key) for key in set(model) & set(block)),
@@ -221,13 +229,20 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("CORNER", "LIB", "SPEF"))
+    parser.add_argument("--early", nargs=2, action="append", default=[], metavar=("CORNER", "LIB"))
     parser.add_argument("--logs", required=True)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--threads", type=int, default=2)
     arguments = parser.parse_args()
 
     os.makedirs(arguments.logs, exist_ok=True)
-    for path in [arguments.odb, arguments.sdc] + [path for corner in arguments.corner for path in corner[1:]]:
+    arguments.early = {corner: path for corner, path in arguments.early}
+    unknown = set(arguments.early) - {corner[0] for corner in arguments.corner}
+    if unknown:
+        print(f"FAIL model agreement: early view for a corner not compared: {sorted(unknown)}")
+        return 2
+    for path in [arguments.odb, arguments.sdc] + [path for corner in arguments.corner for path in corner[1:]] \
+            + list(arguments.early.values()):
         if not os.path.isfile(path):
             print(f"FAIL model agreement: {path} not found")
             return 2

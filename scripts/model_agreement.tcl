@@ -80,6 +80,23 @@ foreach port [all_outputs] {
     }
 }
 
+# clock to each output, the earliest arrival, which the early view carries
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+        set earliest ""
+        foreach path_end [find_timing_paths -${edge}_to $port -path_delay min -group_path_count 1] {
+            set arrival [expr {[$path_end data_arrival_time] * 1e12}]
+            if {$earliest eq "" || $arrival < $earliest} {
+                set earliest $arrival
+            }
+        }
+        if {$earliest ne ""} {
+            puts [format "arc output_early %s %s %.3f" $name $edge $earliest]
+        }
+    }
+}
+
 # clock arrival at the register and SRAM clock pins, each edge from its own launch time
 set rows {}
 foreach pin [all_registers -clock_pins] {
