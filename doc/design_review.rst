@@ -9,7 +9,8 @@ the specification and reported only the faults that a failing case showed.
 The specification was then fixed as the table records. A second review of
 the specification, against the same requirements, gave rows R12 to R14.
 Rows R15 to R17 come from the layout runs and the bench work after the RTL
-freeze.
+freeze. Rows R18 to R23 come from the review of ECO 1, the frequency
+read-back of release 1.1, and from its runs.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +205,85 @@ freeze.
      - route-15: worst routed SE slew 223.8 ps at SS (route-13: 337.0);
        sign-off's electrical check passes with 0 pins over the slew or
        capacitance limits in both modes at SS, TT and FF (runs/route-15.rst)
+   * - R18
+     - The chip's control firmware steers the front end's coarse frequency
+       correction and needs the residual frequency that the block measures,
+       but every register that holds it is internal and address 30 reads
+       as 0.
+     - change
+     - ECO 1 makes address 30 the read-only register FREQ, the estimator's
+       frequency register saturated to 12 bits, at any entry index
+       (*Carrier recovery interface*, section Frequency register). It adds
+       42 cells on release 1.0's final database and no flip-flop, because
+       synthesis had already removed bits 19 to 12 of the reply queue.
+     - runs/eco-1.rst: equivalence of the ECO's netlist with the patched
+       RTL resynthesized, bench runs qpsk, psk8, apsk16, apsk32, mixed,
+       config, flush, errors and reset on the patched RTL and on both
+       netlists
+   * - R19
+     - Update latency. The estimator writes its frequency register about
+       60 edges after the reference that closes a segment, and a read takes
+       its value four edges after its header, so a read inside that window
+       returns the old value. The first draft of the section put the first
+       new read at the last reference beat plus 62. The RTL gives it one
+       edge earlier, and a run followed by idle cycles or configuration
+       words ends later than its last beat.
+     - major
+     - The section counts from the beat that ends the run (edge e): F is
+       written at e + 63, and reads from e + 60 return it. The model loads
+       its pending value on the same rule.
+     - bench: 32 updates read on both sides of the edge (e + 59 and e + 60)
+       and around it in nine runs. On the draft rule eight runs failed on
+       the patched RTL; on the released RTL every run that reads FREQ fails
+   * - R20
+     - What the register holds. It changes only when a segment closed by a
+       reference has its estimate. A frame start does not clear it, a
+       forward-only segment leaves it, a forward-only first segment is
+       derotated with frequency 0 while FREQ keeps the earlier frame's
+       value, and after reset it stays 0 until the second reference's
+       segment. The released model kept one value for each frame and
+       cleared it at every frame start.
+     - major
+     - The section states each rule, and the model keeps one value for the
+       block. The derotation the model gives is unchanged in every released
+       case.
+     - bench runs qpsk, psk8, apsk16 and apsk32 (one constellation each),
+       mixed (frame-by-frame changes over all four), flush, errors and
+       reset, with 28 raw loads told apart from smoothed ones
+   * - R21
+     - INDEX and the table size. A write to address 30 at an entry at or
+       beyond ``TABLE_ENTRIES`` set INDEX, and the interface specification
+       gave 32 as the default entry count while the top level and the
+       released block have 16.
+     - minor
+     - FREQ is not exempt: a read or write of address 30 at entries 16 to
+       31 sets INDEX like any address but STATUS, and the read still returns
+       FREQ. The RTL's INDEX logic is unchanged. The specification states
+       16 for the released block.
+     - bench run config: a write and a read of address 30 at every entry
+       from 0 to 31, and a sixth read dropped in a burst with FREQ reads
+   * - R22
+     - The frozen check on a routed, filled database. The stage before fill
+       lacks release 1.0's 18 slew buffers of the routed repair, and the
+       flow's own ECO stage unlocks and legalizes cells, which can move a
+       release 1.0 cell.
+     - major
+     - The ECO is its own script on release 1.0's final database
+       (eco/eco1_layout.tcl). Each new cell takes the filler and decap
+       sites nearest its anchor, only the fillers and decaps under it are
+       removed, and no release 1.0 cell is sized or moved.
+     - sign-off's frozen check (ports, pins, pin order, outline, clock tree,
+       placement) and the goals cells_moved 0, cells_resized 0
+   * - R23
+     - Hold at the chip. The Liberty views give each output its latest
+       clock-to-output alone, and the earliest arrival lies 14 to 27 ps
+       before it at SS (10 to 20 ps at TT, 8 to 16 ps at FF), beyond the 5 ps allowed
+       a boundary arc.
+     - major
+     - ``make views`` also writes an early view for each corner
+       (``views/eco1/early/``), the late view with each output's
+       clock-to-output moved to the earliest arrival, for the chip's hold
+       check. The model agreement holds the early arcs within 5 ps too.
+     - views check at SS, TT and FF, and ``make views-faults``, where an
+       early arc moved by 10 ps fails the agreement
+

@@ -68,7 +68,13 @@ Ports
        layout
 
 The parameter ``TABLE_ENTRIES`` sets the number of constellation table
-entries. It is 32 by default and may be set from 16 to 32.
+entries and may be set from 16 to 32. The released block has 16, the top
+level's default, so entry indices 16 to 31 are out of range.
+
+Release 1.0 is the frozen design. Release 1.1 is the same layout with ECO 1,
+which adds the read-only frequency register FREQ at address 30 (section
+Frequency register). In release 1.0 address 30 reads as 0 like addresses 13
+to 29. Everything else in this document holds for both releases.
 
 
 Input stream
@@ -290,10 +296,15 @@ the registers below, addressed by entry index and register address.
      - FGAIN
      - 8
      - Frequency loop gain in 1/256
-   * - 13 to 30
+   * - 13 to 29
      -
      -
      - Read as 0, writes ignored
+   * - 30
+     - FREQ
+     - 12
+     - Frequency estimate, read only, at any entry index (section Frequency
+       register; release 1.1 only)
    * - 31
      - STATUS
      - 5
@@ -367,8 +378,9 @@ write to address 31 clears every status flag whose data bit is 1.
 
 A read is a header alone. Its reply is one output beat with the register
 value, zero-extended, in ``m_axis_tdata``. A read of an entry at or beyond
-``TABLE_ENTRIES`` at an address other than 31 returns 0 and sets INDEX. The
-value is the one the register holds at the read's beat.
+``TABLE_ENTRIES`` at an address other than 31 sets INDEX and returns 0, or
+FREQ at address 30. The value is the one the register holds at the read's
+beat, with the exception given for FREQ in section Frequency register.
 
 A flush is a header alone (section Flush). A header with opcode 3 is a header
 alone and does nothing. The entry index and register address of a flush or of
@@ -408,6 +420,52 @@ read at edge 5 gets none because its edge would be 31. The reply queue of the
 RTL holds five replies in addition to the output register.
 
 
+Frequency register
+~~~~~~~~~~~~~~~~~~
+
+FREQ (address 30, release 1.1) returns the block's frequency estimate F, the
+residual carrier frequency that the block measures on the references and
+uses to derotate. F is a 20-bit two's complement value in 2^-20 turn per
+symbol. The reply carries F narrowed to 12 bits with saturation and
+zero-extended, so ``m_axis_tdata`` bits 11:0 hold F when F is from -2,048 to
+2,047, hex 7FF when F is larger and hex 800 when F is smaller, and bits 19:12
+are 0. Bit 11 is the sign. A residual offset within the input contract of
+*Carrier recovery block* (1e-4 of the symbol rate, about 105 LSB) is
+therefore returned exactly.
+
+FREQ is one register for the whole block. A read returns it at every entry
+index. A read or a write at an entry at or beyond ``TABLE_ENTRIES`` sets
+INDEX like any address other than 31, and the read still returns FREQ. A
+write to address 30 is ignored.
+
+F changes only when a segment is closed by a reference, at the end of that
+segment's estimate:
+
+* A frame's first segment loads the frequency measured on it, unsmoothed.
+* Any later segment of a frame loads the smoothed value, from F and the
+  segment's measurement with the frame's FGAIN, as section Arithmetic of
+  *Carrier recovery block* gives it.
+* A frame start does not clear F. A frame's first segment replaces it.
+* A forward-only segment (closed by a flush or by the over-long cut) leaves
+  F unchanged. A forward-only first segment of a frame is derotated with
+  frequency 0, and F keeps the value of the earlier frame.
+* Reset sets F to 0. The first reference after reset closes no segment, so F
+  stays 0 until the segment closed by the second reference has its
+  estimate.
+
+A reference run ends at the beat that section Framing names: the first
+data symbol, frame start or, after header symbols, pilot symbol that follows
+it. If that beat is sampled at edge ``e``, F takes its new value at edge
+``e + 63``. A read whose header is sampled at edge ``e + 60`` or later returns
+the new value, and a read sampled at edge ``e + 59`` or earlier returns the
+old one, because a read takes its value four edges after its header. Where
+the run's last beat is followed directly by the beat that ends it, ``e`` is
+one edge after that last beat. Idle cycles and configuration words between
+them delay ``e``. The reply schedule of section Read replies is the same for
+FREQ as for every other address. The reference spacing rule of section Input
+contract keeps a second reference from ending before F has its new value.
+
+
 Status
 ------
 
@@ -438,9 +496,9 @@ is set by the beat that causes it and is cleared only by a write to address
      - DROPPED
      - A read beyond the reply bound
 
-The index fields are 5 bits wide. With ``TABLE_ENTRIES`` = 32 every index is
-in range, so INDEX can never be set. It is reachable only when
-``TABLE_ENTRIES`` is below 32.
+The index fields are 5 bits wide. In the released block, with
+``TABLE_ENTRIES`` = 16, indices 16 to 31 set INDEX. With ``TABLE_ENTRIES`` =
+32 every index would be in range and INDEX could never be set.
 
 
 Reset

@@ -122,7 +122,7 @@ views-faults: $(views_files)
 	python3 scripts/model_agreement.py --odb $(FINAL_ODB) --sdc $(views_sdc) --logs $(views_faults) \
 		--threads $(VIEWS_THREADS) --corner ss $(views_faults)/carrier_recovery_ss.lib $(views_name)_ss.spef; \
 		$(call views_expect_failure,the model agreement)
-	awk '$$1 == "spread" && $$2 == "m_axis_tdata[3]" && $$3 == "rise" { $$6 = sprintf("%.3f", $$6 - 10) } { print }' \
+	awk '$$1 == "spread" && $$2 == "m_axis_tdata[3]" && $$3 == "rise" { $$7 = sprintf("%.3f", $$7 - 10) } { print }' \
 		$(views_logs)/spread_ss.log \
 		> $(views_faults)/spread_ss.log
 	! cmp -s $(views_faults)/spread_ss.log $(views_logs)/spread_ss.log
