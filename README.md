@@ -105,6 +105,40 @@ change needs a reason from a report, a review or a failing test.
 | Hand-off views | model within 5 ps, pin order, abutment, committed views equal the rebuilt | model agreement within 0.88 ps at SS, TT and FF; pin order and abutment pass; rebuilt 5 of 5 | `make views-check`, `signoff run` on route-15 |
 | `make signoff` wall time | at most 5 h | 2 h 11 min (7,882 s) from an empty build folder on a clean clone, one command, on the project's machine (EPYC family 25); 3 h 19 min (11,951 s) on a second machine (EPYC family 23), which built a different layout; 2 h 18 min (8,273 s) as the sum of route-15's steps | route-16 (a595458), rebuild-1 (54057af), route-15 |
 
+### Release 1.1 (ECO 1)
+
+Release 1.1 adds the read-only frequency register FREQ at address 30
+(doc/interface.rst, section Frequency register) as an ECO on release 1.0's
+final layout: patches in `eco/` applied to a copy of the tree, and a script
+on route-15's final database (`eco/eco1_layout.tcl`, run record
+runs/eco-1.rst). `signoff run signoff/carrier_recovery_eco1.toml --record`
+on run eco-1 read **SIGNOFF PASS** with 31 checks, recorded by commit
+f1208b1. The own layout check fails on the same seven s_axis_tuser pins, so
+release 1.1 is not signed off by the requirements' definition either.
+`make signoff` builds release 1.0 and then ECO 1 (`make eco1-signoff`); the
+ECO's steps took 10 min of routing, 5 min of final report and GDS, 3.5 min
+of views and 21 min of `signoff run` on this machine beside other jobs.
+
+| Target | Limit | Release 1.1 (eco-1) | Release 1.0 (route-15) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS in both modes at SS, TT, FF | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 28 checks |
+| Frozen against release 1.0 | ports, pins, pin order, outline, clock tree, placement | pass | |
+| Cells added, moved, sized, removed | at most 48, 0, 0, 0 | 42, 0, 0, 0 (57 fillers and decaps removed under them, 33 added) | |
+| Nets rerouted | at most 120 | 90 | |
+| Equivalence with the patched RTL resynthesized, and with the patched RTL | pass | pass | |
+| Bench on the patched copy | every beat | 15 of 15 items; the same vectors fail on release 1.0's RTL in the nine runs that read FREQ | 15 of 15 |
+| Mutants, coverage | 26 of 30, 14 of 20; 90 % | 28 of 30, 18 of 20; 98.8 % lines, 98.2 % branches | 28 of 30, 18 of 20; 98.8 %, 98.3 % |
+| Setup func at SS, TT, FF | no negative slack | +18.5, +257.5, +321.4 ps | +21.4, +260.5, +321.7 ps |
+| Hold at SS, TT, FF, both modes | no negative slack | +32.0, +18.2, +9.1 ps | the same |
+| Clock insertion, skew at SS, TT, FF | 350 ps, 80 ps | 274.0, 224.7, 200.0 ps; 60.0, 52.2, 49.5 ps | the same |
+| Electrical | Liberty's limits | 0 pins over | 0 pins over |
+| Routing, DRC, LVS | clean, no error beyond stock | 0 violations; 0 beyond stock; pass | the same |
+| Static IR drop | at most 2 % | 1.54 % VDD, 1.64 % VSS | 1.535 %, 1.640 % |
+| Power at TT | reported | 73.84 mW | 73.83 mW |
+| LEF and pin order | equal to release 1.0's | equal (`rebuilt`) | |
+| Model agreement at SS, TT, FF | within 5 ps | -0.88, -0.85, -0.80 ps, early arcs included | -0.88, -0.85, -0.80 ps |
+| Output early-late spread at SS, TT, FF | an arc within 5 ps | 14 to 27, 10 to 20, 8 to 16 ps, so the views carry early views (views/eco1/early/) | not in release 1.0's views |
+
 Figures that rest on the fakeram macros' typical-only timing view are
 estimates. The workload offers exactly 0.5 data symbols per cycle, so its
 throughput figure shows that the block keeps up with the specification's rate,
@@ -127,7 +161,9 @@ constellation check, schedule model), regenerates the vectors and compares
 them with the committed ones (`make check-vectors`), runs
 `signoff run signoff/carrier_recovery.toml --only lock,design,bench,coverage,mutants`
 (`make function`, on four cores beside the flow) followed by the interlock
-check (`make own-interlock`), the flow through placement
+check (`make own-interlock`) and the ECO configuration's
+`--only lock,design,bench` on the patched copy (`make eco1-bench`), the
+flow through placement
 with its checks (`make place`), the floorplan and scan check
 (`make check-floorplan`, which also traces the eight chains) and
 `signoff run --early` on the placed database (`make early`).
@@ -156,7 +192,11 @@ LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode, pin
 order) and checks them (`make views-check`: pin order, abutment of eight
 copies, model agreement within 5 ps). `make views-commit` copies the LEF,
 the Liberty files and the pin-order file into views/, which sign-off holds
-to the rebuilt ones; it is run on the layout that is released.
+to the rebuilt ones; it is run on the layout that is released. After
+release 1.0's steps, `make signoff` runs `make eco1-signoff`: the ECO
+layout on release 1.0's final database, its views, `signoff run
+signoff/carrier_recovery_eco1.toml`, the own checks and the views check on
+it (eco/README.rst).
 
 ## Layout of the repository
 
@@ -171,6 +211,8 @@ to the rebuilt ones; it is run on the layout that is released.
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration and the specification's locked limits |
 | doc/ | specification, interface, review table, integration notes |
+| eco/ | ECO 1: patches on release 1.0's RTL, model and bench, the layout script and their make targets |
+| views/ | committed hand-off views of release 1.0, and of release 1.1 under views/eco1/ |
 | runs/ | run table and run records |
 
 ## Open items
@@ -210,12 +252,23 @@ to the rebuilt ones; it is run on the layout that is released.
   is not a proof. The case generator checks it on every bench case (flush
   is marked as below it), but no bench run drives an overflow at a frame's
   first data symbol.
-- The Liberty views give each output's late clock-to-output only, so a
-  hold check at the chip on an output of the macro is optimistic by the
-  difference between early and late arrival (doc/integration.rst, section
-  Hand-off views); the macro's own output hold at FF is +44.0 ps in
-  route-15. The SRAM macros' timing views are typical only, so paths
-  through them, and power and IR drop, are estimates.
+- Release 1.0's Liberty views give each output's late clock-to-output
+  only, so a chip hold check on its outputs is optimistic by 8 to 27 ps
+  (doc/integration.rst, section Hand-off views). `make views` now also
+  writes early views, and release 1.1 commits them (views/eco1/early/).
+  The SRAM macros' timing views are typical only, so paths through them,
+  and power and IR drop, are estimates.
+- A build can part from route-15 at detailed routing on another machine or
+  under another load (runs/rebuild-1.rst), and `rebuilt` then fails on the
+  Liberty views alone. The `ROUTE_FROM_DEF=1` option removes the cause in
+  the two cases tried, but it changes the routing and is off for release
+  1.0; it has not been run through a whole release build. ECO 1 starts from
+  the release 1.0 database of the same build.
+- FREQ saturation is not exercised by the bench, since it needs a
+  frequency beyond the input contract; the model and the RTL implement it
+  and a simulation of the patched RTL with the register forced (not kept
+  in the repository) returned 7FF and 800 beyond the
+  range ends.
 - About 10 % of each memory wrapper's cells are placed in the central region
   rather than in their channel (runs/place-1.rst).
 - The specification's locked `cells = 100000` is twice the requirement's
