@@ -127,6 +127,11 @@ Sign-off
 ``signoff run signoff/carrier_recovery_eco1.toml -j 8 --record``: **SIGNOFF
 PASS**, 31 checks passed (antenna, levels and record not applicable), the
 figures written to runs/signoff.csv under ``carrier_recovery_eco1``.
+``signoff run ... --release`` on the same layout at the commit after the
+record: **SIGNOFF PASS**, 32 checks, with the ECO's goals (cells added 42
+against at most 48, cells moved, sized and removed 0, nets rerouted 90
+against at most 120) and the record's 16 figures among them.
+
 Equivalence of the ECO's final netlist with the resynthesized patched RTL
 and ``rtl`` against the patched Verilog pass; frozen holds ports, pins, pin
 order, outline, clock tree and placement to release 1.0's database; the
@@ -139,3 +144,17 @@ first nonzero reply). Written first on the rule that a read sees the new
 value from the last reference beat plus 62, eight runs failed on the
 patched RTL at the read one edge earlier; the section was corrected to
 count from the beat that ends the run, as review row R19 records.
+
+The own checks on the ECO's layout and the patched RTL pass but for the
+layout check, which fails on the seven s_axis_tuser pins as in release 1.0:
+four-state, interlock (198 held turns), Vt mix (SLVT 5.23 %), utilization
+56.12 %, clock report (as release 1.0), wrapper margin and scan shift (8
+chains, 0 errors). The views check passes (pin order, abutment, model
+agreement within 0.88 ps with the early arcs), and ``make views-faults`` on
+the ECO's views saw every check fail on its broken copy, the early arc
+moved by 10 ps among them (-10.24 ps at SS).
+
+Not run: a whole ``make signoff`` of both releases from an empty build
+folder in one command. The early-late spread of the outputs is unchanged by
+the ECO, which touches no output path.
+

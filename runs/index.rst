@@ -406,3 +406,13 @@ the clock tree.
      - router 0 after 6 passes (17,130 in the first)
      - 43,782 (414.72 x 105.57)
      - rebuild-1.rst
+   * - eco-1
+     - f1208b1 (release 1.1), on route-15's final database
+     - ECO 1 script, route to 0, views, whole sign-off with ``--record`` and ``--release``: SIGNOFF PASS
+     - +18.5 at SS, sign-off
+     - 0
+     - +9.1 at FF, sign-off
+     - 0
+     - 0 beyond the stock rules (93 of 462 windows); router 0 after 3 passes
+     - 43,782 (414.72 x 105.57)
+     - eco-1.rst

@@ -158,7 +158,11 @@ flow's router settings at 12 threads.
 
 The two builds that had parted routed to the same file. The flow now has
 this step as an option, ``ROUTE_FROM_DEF=1`` (``flow/route_def_write.tcl``
-and ``flow/route_def_read.tcl`` between global and detailed routing). It
+and ``flow/route_def_read.tcl`` between global and detailed routing).
+``make route ROUTE_FROM_DEF=1`` from the rerun's clock tree gave the same
+guide, DEF, database (dcd44053...) and routed file (9fd8aa89...), in
+1,011 s of detailed routing beside other jobs, and its stage log
+(``hashes/route.md5``) lists them. It
 changes the routing of release 1.0 (17,007 violations in the first pass
 against 17,238), and release 1.0's scripts must keep rebuilding its
 database, so it is off by default and release 1.0 stays as built. A release

@@ -113,7 +113,8 @@ final layout: patches in `eco/` applied to a copy of the tree, and a script
 on route-15's final database (`eco/eco1_layout.tcl`, run record
 runs/eco-1.rst). `signoff run signoff/carrier_recovery_eco1.toml --record`
 on run eco-1 read **SIGNOFF PASS** with 31 checks, recorded by commit
-f1208b1. The own layout check fails on the same seven s_axis_tuser pins, so
+f1208b1, which is release 1.1, and `--release` on it read SIGNOFF PASS
+with 32 checks (the ECO's goals and the record among them). The own layout check fails on the same seven s_axis_tuser pins, so
 release 1.1 is not signed off by the requirements' definition either.
 `make signoff` builds release 1.0 and then ECO 1 (`make eco1-signoff`); the
 ECO's steps took 10 min of routing, 5 min of final report and GDS, 3.5 min
@@ -121,7 +122,7 @@ of views and 21 min of `signoff run` on this machine beside other jobs.
 
 | Target | Limit | Release 1.1 (eco-1) | Release 1.0 (route-15) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in both modes at SS, TT, FF | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 28 checks |
+| Sign-off | SIGNOFF PASS in both modes at SS, TT, FF | SIGNOFF PASS, 31 checks; `--release` 32 | SIGNOFF PASS, 28 checks; `--release` 29 |
 | Frozen against release 1.0 | ports, pins, pin order, outline, clock tree, placement | pass | |
 | Cells added, moved, sized, removed | at most 48, 0, 0, 0 | 42, 0, 0, 0 (57 fillers and decaps removed under them, 33 added) | |
 | Nets rerouted | at most 120 | 90 | |
