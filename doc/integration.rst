@@ -465,6 +465,22 @@ The activity comes from a simulation without cell delays, and glitch power
 is left out.
 
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, the read-only frequency register at
+address 30 (doc/interface.rst, section Frequency register). It was made on
+route-15's final database and adds 42 cells in filler sites. No pin, no
+release 1.0 cell, the clock tree and the scan chains are unchanged, so the
+chip arrays it exactly as release 1.0: the LEF and the pin-order file are
+release 1.0's (``views/``), and sign-off holds the ECO's rebuilt ones equal
+to them. Its Liberty views, late and early, are in ``views/eco1/`` and
+``views/eco1/early/``, and ``make eco1-views`` writes the whole set into
+``build/eco1/layout/views/``. Setup at SS is +18.5 ps against release
+1.0's +21.4 ps, hold and the clock figures are release 1.0's, and workload
+power is 73.84 mW (run record *eco-1*).
+
+
 Sign-off of route-15
 --------------------
 
