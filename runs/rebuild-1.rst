@@ -110,6 +110,11 @@ record, not kept) locate it.
   1,700, 643, 7, 4, 4, 0 (``5_2_route.odb`` 223b3964...). That is the
   second machine's pattern, reproduced on the project's machine from a
   database that differs from route-15's in internal order alone.
+* ``make ci`` on a clean clone of 182305c, whose placement ran beside the
+  bench, wrote ``3_3_place_gp.odb`` 8131516b... (as the two consecutive
+  reruns above) and ``3_place.odb`` c61fab75..., byte for byte the second
+  machine's placement. The second machine's database is one of the orders
+  that the project's machine also gives.
 * A process environment 3,000 characters longer and another output path
   left a read and write of a database unchanged, and one 200 characters
   longer left a global placement unchanged.

@@ -62,10 +62,9 @@ one build (`build/flow/views/`). The flow logs each stage's md5
 (`make stage-hashes`) so that two builds can be compared. Figures come from
 route-15 unless the table names another run.
 
-`.ci/run` (`make ci`) passed on a clean clone of commit 1cce8e5 on this
-machine in 19 minutes (1,137 s), with an empty HOME and the flow at 3
-threads beside a second release build; `make ci` on 109eb9f, the release
-layout's flow, passed in 17 minutes.
+`.ci/run` (`make ci`, now with the ECO's bench) passed on a clean clone of
+commit 182305c on this machine in 11 minutes (663 s), with an empty HOME
+and nothing else heavy running.
 
 **RTL freeze.** The RTL is frozen at commit d508c34, the last commit that
 changed `rtl/`. The outline frozen with it is 414.72 x 105.57 um. A later RTL
