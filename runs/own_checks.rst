@@ -82,6 +82,19 @@ copies, outside the repository.
        21190`` and ``FAIL interlock: run review does not pass``, exit 1. On
        the RTL of d508c34 run review passes with ring 0 holding 198 of
        13,523 ready injection turns
+   * - Early timing view and its model agreement
+       (``scripts/write_views_early.py``, ``scripts/model_agreement.py
+       --early``)
+     - ``make views-faults``: the earliest arrival of ``m_axis_tdata[3]``
+       rise moved 10 ps early in the measurement that writes the early view
+       at SS, on ECO 1's views
+     - ``over 5 ps: output_early m_axis_tdata[3] rise Liberty 337.86 block
+       348.11`` and ``FAIL model agreement``, exit 1
+   * - ECO 1 bench vectors (the patched model's FREQ replies)
+     - release 1.0's RTL, which reads address 30 as 0, with the patched
+       copy's vectors
+     - each of the nine runs that read FREQ fails at its first nonzero
+       reply, for example qpsk at cycle 2999, ``.exp`` line 1450
 
 The summary of the detailed router's violations (``scripts/drc_summary.py``,
 ``make route-summary``) is a report rather than a check, but it fails on a
