@@ -154,6 +154,24 @@ agreement within 0.88 ps with the early arcs), and ``make views-faults`` on
 the ECO's views saw every check fail on its broken copy, the early arc
 moved by 10 ps among them (-10.24 ps at SS).
 
+Early and late clock-to-output
+------------------------------
+
+``scripts/output_spread.tcl`` (run by ``make views`` for each corner, one
+OpenSTA session a corner, port conditions of the views) on the ECO's routed,
+extracted layout, from ``views/logs/spread_ss.log``:
+
+.. code-block:: text
+
+   spread scan_out[6] rise late 436.931 early 409.450 spread 27.481
+   spread scan_out[3] rise late 423.111 early 401.404 spread 21.707
+   spread m_axis_tvalid rise late 391.064 early 374.843 spread 16.221
+   spread m_axis_tdata[0] rise late 366.713 early 351.068 spread 15.645
+
+Every output spreads by more than 5 ps: 13.6 to 27.5 ps at SS, 10.2 to
+19.9 ps at TT and 8.3 to 15.6 ps at FF. The early views carry the earliest
+arrival.
+
 Not run: a whole ``make signoff`` of both releases from an empty build
 folder in one command. The early-late spread of the outputs is unchanged by
 the ECO, which touches no output path.
