@@ -172,7 +172,9 @@ Every output spreads by more than 5 ps: 13.6 to 27.5 ps at SS, 10.2 to
 19.9 ps at TT and 8.3 to 15.6 ps at FF. The early views carry the earliest
 arrival.
 
-Not run: a whole ``make signoff`` of both releases from an empty build
-folder in one command. The early-late spread of the outputs is unchanged by
+``make signoff`` on a clean clone with release 1.0's build folder ran both
+sign-offs and rebuilt this layout exactly (run record *both-1*). Not run: a
+whole ``make signoff`` of both releases from an empty build folder in one
+command. The early-late spread of the outputs is unchanged by
 the ECO, which touches no output path.
 

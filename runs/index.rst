@@ -416,3 +416,13 @@ the clock tree.
      - 0 beyond the stock rules (93 of 462 windows); router 0 after 3 passes
      - 43,782 (414.72 x 105.57)
      - eco-1.rst
+   * - both-1
+     - 182305c clone with route-15's build folder
+     - ``make signoff``: release 1.0's sign-off and checks, then ECO 1 from nothing: both SIGNOFF PASS, 4,717 s
+     - +21.4 / +18.5 at SS, sign-off
+     - 0
+     - +9.1 at FF, sign-off
+     - 0
+     - 0 beyond the stock rules; ECO router 0 after 3 passes
+     - 43,782 (414.72 x 105.57)
+     - both-1.rst

@@ -115,9 +115,13 @@ on run eco-1 read **SIGNOFF PASS** with 31 checks, recorded by commit
 f1208b1, which is release 1.1, and `--release` on it read SIGNOFF PASS
 with 32 checks (the ECO's goals and the record among them). The own layout check fails on the same seven s_axis_tuser pins, so
 release 1.1 is not signed off by the requirements' definition either.
-`make signoff` builds release 1.0 and then ECO 1 (`make eco1-signoff`); the
-ECO's steps took 10 min of routing, 5 min of final report and GDS, 3.5 min
-of views and 21 min of `signoff run` on this machine beside other jobs.
+`make signoff` builds release 1.0 and then ECO 1 (`make eco1-signoff`). On
+a clean clone of 182305c whose build folder held route-15's release build
+(run both-1), one `make signoff` read SIGNOFF PASS for both configurations,
+rebuilt eco-1's layout exactly and took 1 h 19 min; it exits with status 2
+because of the two own layout checks. With route-16's 1 h 33 min to build
+release 1.0 from nothing, a whole `make signoff` of both comes to about
+2 h 52 min; that was not run as one command from an empty build folder.
 
 | Target | Limit | Release 1.1 (eco-1) | Release 1.0 (route-15) |
 |---|---|---|---|
