@@ -74,6 +74,8 @@ the flow's own stages, in ``build/eco1/layout``.
      - The flow's final report and GDS stages on that database
    * - ``eco1-views``, ``eco1-views-check``
      - The hand-off views and their checks, as for release 1.0
+   * - ``eco1-views-commit``
+     - Copies the ECO's Liberty views, late and early, into ``views/eco1/``
    * - ``eco1-own-checks``
      - The project's own checks on the ECO's layout and patched RTL
    * - ``eco1-signoff``

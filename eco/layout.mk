@@ -16,7 +16,7 @@ eco1_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 eco1_release_files = $(ECO1_ROUTED_ODB) $(ECO1_FINAL_ODB) $(ECO1_FINAL_GDS)
 eco1_at = $(MAKE) --no-print-directory FLOW_WORK=$(ECO1_WORK) $(addprefix -o ,$(eco1_release_files))
 
-.PHONY: eco1-layout eco1-final eco1-views eco1-signoff eco1-own-checks eco1-views-check
+.PHONY: eco1-layout eco1-final eco1-views eco1-signoff eco1-own-checks eco1-views-check eco1-views-commit
 
 $(ECO1_WORK)/hashes/layout: $(FINAL_ODB) flow-always
 	@scripts/stamp.sh $@ $(FINAL_ODB) $(flow_results)/6_final.sdc $(flow_results)/scan_chains.txt \
@@ -41,6 +41,13 @@ eco1-final: $(ECO1_FINAL_ODB) $(ECO1_FINAL_GDS)
 
 eco1-views: eco1-final
 	$(eco1_at) views
+
+# the committed views of release 1.1: its Liberty, late and early; the LEF and pin order stay release 1.0's
+eco1-views-commit: eco1-views
+	mkdir -p views/eco1/early
+	cp $(ECO1_WORK)/views/carrier_recovery_ss.lib $(ECO1_WORK)/views/carrier_recovery_tt.lib \
+		$(ECO1_WORK)/views/carrier_recovery_ff.lib views/eco1/
+	cp $(ECO1_WORK)/views/early/carrier_recovery_*.lib views/eco1/early/
 
 eco1-views-check: eco1-views
 	$(eco1_at) views-check
