@@ -63,8 +63,9 @@ one build (`build/flow/views/`). The flow logs each stage's md5
 route-15 unless the table names another run.
 
 `.ci/run` (`make ci`, now with the ECO's bench) passed on a clean clone of
-commit 182305c on this machine in 11 minutes (663 s), with an empty HOME
-beside a whole sign-off run (8 jobs) of the ECO configuration.
+commit 1a7d1f0 on this machine in 10 minutes (601 s), with an empty HOME
+and nothing else running, and on a clean clone of 182305c in 663 s beside a
+whole sign-off run of the ECO configuration.
 
 **RTL freeze.** The RTL is frozen at commit d508c34, the last commit that
 changed `rtl/`. The outline frozen with it is 414.72 x 105.57 um. A later RTL
