@@ -113,8 +113,11 @@ record, not kept) locate it.
 * ``make ci`` on a clean clone of 182305c, whose placement ran beside the
   bench, wrote ``3_3_place_gp.odb`` 8131516b... (as the two consecutive
   reruns above) and ``3_place.odb`` c61fab75..., byte for byte the second
-  machine's placement. The second machine's database is one of the orders
-  that the project's machine also gives.
+  machine's placement; ``make ci`` on 1a7d1f0 with nothing else on the
+  machine wrote the same two files. ``make ci`` runs the placement at 8
+  threads beside the bench on 4 cores, while route-15 and route-16 ran it
+  alone. The second machine's database is one of the orders that the
+  project's machine also gives.
 * A process environment 3,000 characters longer and another output path
   left a read and write of a database unchanged, and one 200 characters
   longer left a global placement unchanged.
