@@ -85,6 +85,7 @@ ci-function:
 	$(MAKE) --no-print-directory -j1 function
 	$(MAKE) --no-print-directory own-interlock
 	$(MAKE) --no-print-directory eco1-bench
+	$(MAKE) --no-print-directory eco1-saturation eco1-saturation-faults
 
 ci-flow:
 	$(MAKE) --no-print-directory -j1 place check-floorplan early

@@ -219,7 +219,8 @@ read-back of release 1.1, and from its runs.
      - runs/eco-1.rst: equivalence of the ECO's netlist with the patched
        RTL resynthesized, bench runs qpsk, psk8, apsk16, apsk32, mixed,
        config, flush, errors and reset on the patched RTL and on both
-       netlists
+       netlists; the saturation beyond the input contract by the unit bench
+       of the patched ``cr_table`` (``make eco1-saturation``, 6,060 reads)
    * - R19
      - Update latency. The estimator writes its frequency register about
        60 edges after the reference that closes a segment, and a read takes

@@ -30,6 +30,8 @@ them to a copy of the tree in ``build/eco1/tree``.
      - The netlist change on release 1.0's final database, routed
    * - ``layout.mk``
      - The layout targets below, included from the top Makefile
+   * - ``freq_saturation_tb.sv``, ``check_freq_saturation.sh``
+     - The unit bench of the FREQ saturation and its script
    * - ``design.json``
      - The design description of the patched copy, with every RTL, bench,
        model and vector path in ``build/eco1/tree``
@@ -54,6 +56,17 @@ the repository root.
    * - ``eco1-bench``
      - Runs ``signoff run signoff/carrier_recovery_eco1.toml --only
        lock,design,bench`` on the copy, in ``build/signoff_eco1_bench``
+   * - ``eco1-saturation``
+     - Runs ``freq_saturation_tb.sv`` (``check_freq_saturation.sh``): the
+       patched ``cr_table`` alone, its frequency input driven with 6,060
+       values over the whole 20-bit range, the 12-bit range ends and every
+       entry index, each read of address 30 compared with the saturated
+       value. It exercises the saturation, which the block bench cannot
+       reach within the input contract.
+   * - ``eco1-saturation-faults``
+     - Runs the saturation bench on two broken copies of the patched RTL
+       (truncation instead of saturation; a range test one bit too narrow)
+       and fails unless it fails on both
 
 The layout change is a script on release 1.0's final database
 (``build/flow/results/carrier_recovery/base/6_final.odb``), never a run of
@@ -77,7 +90,9 @@ the flow's own stages, in ``build/eco1/layout``.
    * - ``eco1-views-commit``
      - Copies the ECO's Liberty views, late and early, into ``views/eco1/``
    * - ``eco1-own-checks``
-     - The project's own checks on the ECO's layout and patched RTL
+     - The project's own checks on the ECO's layout and patched RTL (the
+       four-state run on the copy's vectors, which read FREQ), and
+       ``eco1-saturation``
    * - ``eco1-signoff``
      - ``signoff run signoff/carrier_recovery_eco1.toml``, then the own
        checks and the views check; ``make signoff`` runs it after release

@@ -46,3 +46,34 @@ eco1-synth: $(ECO1_TREE)/rtl.done
 
 eco1-bench: $(ECO1_TREE)/tree.done
 	signoff run signoff/carrier_recovery_eco1.toml -j 4 --only lock,design,bench --out build/signoff_eco1_bench
+
+# the FREQ read of the patched cr_table alone, with frequencies beyond the input contract, so that the
+# saturation is exercised (the bench's streams stay within about 105 LSB)
+eco1_saturation_faults = build/eco1/faults/saturation
+eco1_saturation_expect_failure = status=$$?; if [ $$status -ne 1 ]; then \
+	echo "FAIL eco1-saturation-faults: $(1) gave status $$status"; exit 1; fi
+
+.PHONY: eco1-saturation eco1-saturation-faults
+
+eco1-saturation: $(ECO1_TREE)/rtl.done
+	@mkdir -p build/eco1/own
+	set -o pipefail; SATURATION_RTL=$(ECO1_TREE)/rtl SATURATION_OUT=build/eco1/own/saturation \
+		eco/check_freq_saturation.sh 2>&1 | tee build/eco1/own/saturation.log
+
+# the bench must fail on a copy that truncates instead of saturating, and on one whose range test
+# lets 2048 to 4095 and -4096 to -2049 through
+eco1-saturation-faults: $(ECO1_TREE)/rtl.done
+	rm -rf $(eco1_saturation_faults)
+	mkdir -p $(eco1_saturation_faults)/truncated $(eco1_saturation_faults)/range
+	cp $(ECO1_TREE)/rtl/*.v $(eco1_saturation_faults)/truncated/
+	cp $(ECO1_TREE)/rtl/*.v $(eco1_saturation_faults)/range/
+	sed -i 's/^\(  wire \[11:0\] freq_read = \).*;$$/\1freq_prev[11:0];/' $(eco1_saturation_faults)/truncated/cr_table.v
+	sed -i 's/freq_prev\[19:11\] == {9{freq_prev\[19\]}}/freq_prev[19:12] == {8{freq_prev[19]}}/' \
+		$(eco1_saturation_faults)/range/cr_table.v
+	! cmp -s $(eco1_saturation_faults)/truncated/cr_table.v $(ECO1_TREE)/rtl/cr_table.v
+	! cmp -s $(eco1_saturation_faults)/range/cr_table.v $(ECO1_TREE)/rtl/cr_table.v
+	SATURATION_RTL=$(eco1_saturation_faults)/truncated SATURATION_OUT=$(eco1_saturation_faults)/truncated/out \
+		eco/check_freq_saturation.sh; $(call eco1_saturation_expect_failure,the truncating copy)
+	SATURATION_RTL=$(eco1_saturation_faults)/range SATURATION_OUT=$(eco1_saturation_faults)/range/out \
+		eco/check_freq_saturation.sh; $(call eco1_saturation_expect_failure,the copy with the narrow range test)
+	@echo "eco1-saturation-faults: the saturation bench failed on both broken copies"

@@ -52,11 +52,16 @@ eco1-views-commit: eco1-views
 eco1-views-check: eco1-views
 	$(eco1_at) views-check
 
-# the RTL checks read the patched copy; the four-state run takes release 1.0's inputs, which
-# differ from the copy's only in FREQ reads
+# the RTL checks read the patched copy; the four-state run takes the copy's inputs, which add FREQ
+# reads to release 1.0's; the interlock run takes release 1.0's bench and inputs, which read no FREQ.
+# The saturation bench runs beside them.
 eco1-own-checks: eco1-final eco1-tree
-	FOURSTATE_RTL=$(ECO1_TREE)/rtl FOURSTATE_OUT=build/eco1/own/fourstate INTERLOCK_RTL=$(ECO1_TREE)/rtl \
-		$(eco1_at) OWN_DIR=build/eco1/own own-checks
+	status=0; \
+	FOURSTATE_RTL=$(ECO1_TREE)/rtl FOURSTATE_CASES_DIR=$(ECO1_TREE)/tests/cases \
+		FOURSTATE_OUT=build/eco1/own/fourstate INTERLOCK_RTL=$(ECO1_TREE)/rtl \
+		$(eco1_at) OWN_DIR=build/eco1/own own-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-saturation || status=1; \
+	exit $$status
 
 # the ECO's sign-off, with its own checks and views, after release 1.0's
 eco1-signoff: eco1-final eco1-views eco1-tree eco1-synth

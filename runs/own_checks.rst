@@ -95,6 +95,17 @@ copies, outside the repository.
        copy's vectors
      - each of the nine runs that read FREQ fails at its first nonzero
        reply, for example qpsk at cycle 2999, ``.exp`` line 1450
+   * - FREQ saturation bench (``eco/freq_saturation_tb.sv``,
+       ``eco/check_freq_saturation.sh``)
+     - ``make eco1-saturation-faults``: copies of the patched RTL with
+       ``freq_read`` truncating instead of saturating, and with the range
+       test on bits 19:12 instead of 19:11
+     - ``ERROR: FREQ with 7ffff (524287) at entry 16 read 00fff at entry
+       16, expected 007ff`` (4,960 errors in 6,060 reads) and ``ERROR: FREQ
+       with 00800 (2048) at entry 7 read 00800 at entry 7, expected 007ff``
+       (2,953 errors), each ``FAIL freq saturation``, exit 1; an RTL folder
+       without ``cr_table.v`` gives exit 2. On the patched RTL: 6,060
+       reads, 3,015 above 2047 and 1,946 below -2048, 0 errors
 
 The summary of the detailed router's violations (``scripts/drc_summary.py``,
 ``make route-summary``) is a report rather than a check, but it fails on a

@@ -5,6 +5,7 @@ rtl=${FOURSTATE_RTL:-rtl}
 out=${FOURSTATE_OUT:-build/own/fourstate}
 cases=${FOURSTATE_CASES:-qpsk config reset}
 lines=${FOURSTATE_LINES:-9000}
+cases_dir=${FOURSTATE_CASES_DIR:-tests/cases}
 
 for tool in iverilog vvp; do
   if ! command -v $tool > /dev/null; then
@@ -27,7 +28,7 @@ fi
 # each case from reset with every input known, then idle, then the first lines of its vectors
 failed=0
 for name in $cases; do
-  vectors=tests/cases/$name.in
+  vectors=$cases_dir/$name.in
   if [ ! -f $vectors ]; then
     echo "FAIL fourstate: $vectors not found"
     exit 2

@@ -167,7 +167,9 @@ them with the committed ones (`make check-vectors`), runs
 `signoff run signoff/carrier_recovery.toml --only lock,design,bench,coverage,mutants`
 (`make function`, on four cores beside the flow) followed by the interlock
 check (`make own-interlock`) and the ECO configuration's
-`--only lock,design,bench` on the patched copy (`make eco1-bench`), the
+`--only lock,design,bench` on the patched copy (`make eco1-bench`) and
+the FREQ saturation bench with its two broken copies
+(`make eco1-saturation eco1-saturation-faults`), the
 flow through placement
 with its checks (`make place`), the floorplan and scan check
 (`make check-floorplan`, which also traces the eight chains) and
@@ -186,6 +188,7 @@ modes at every corner, and then the project's own scripts (`make own-checks`):
 | `scripts/check_wrapper_margin.tcl` | margin of the SRAM wrapper read paths against the planned 316 ps macro read |
 | `scripts/scan_shift.sh` | scan shift simulation of the final netlist through every chain, failing on a broken or misordered chain |
 | `scripts/check_interlock.sh` | bench run review on the RTL with a monitor beside the bench: the run must pass and the phase-track rings' write interlock must hold at least one injection turn (also run by `make ci`) |
+| `eco/check_freq_saturation.sh` | ECO 1 only: the patched `cr_table` alone, every read of FREQ against the saturated value over the whole 20-bit range of the frequency (also run by `make ci`) |
 
 Each was seen to fail on a bad input (runs/own_checks.rst), and each fails
 when it cannot run. Other targets: `make synth`, `make floorplan`, `make cts`,
@@ -269,11 +272,14 @@ it (eco/README.rst).
   the two cases tried, but it changes the routing and is off for release
   1.0; it has not been run through a whole release build. ECO 1 starts from
   the release 1.0 database of the same build.
-- FREQ saturation is not exercised by the bench, since it needs a
-  frequency beyond the input contract; the model and the RTL implement it
-  and a simulation of the patched RTL with the register forced (not kept
-  in the repository) returned 7FF and 800 beyond the
-  range ends.
+- FREQ saturation is not exercised by the block bench, since it needs a
+  frequency beyond the input contract. A unit bench of the patched
+  `cr_table` alone (`make eco1-saturation`, in `make ci` and the ECO's own
+  checks) drives its frequency input over the whole 20-bit range and
+  checks 6,060 reads of address 30 against the saturated value, and fails
+  on a truncating copy and on one whose range test is a bit too narrow
+  (`make eco1-saturation-faults`); the estimator's register itself never
+  leaves the contract's range in any bench run.
 - About 10 % of each memory wrapper's cells are placed in the central region
   rather than in their channel (runs/place-1.rst).
 - The specification's locked `cells = 100000` is twice the requirement's
