@@ -79,7 +79,7 @@ ROUTE_FROM_DEF ?= 0
 route_from_def = $(filter 1,$(ROUTE_FROM_DEF))
 
 $(flow_hashes)/route: $(flow_results)/4_cts.odb flow-always
-	$(call flow_hash,$(flow_route_inputs) $(if $(route_from_def),flow/route_def_write.tcl flow/route_def_read.tcl) \
+	$(call flow_hash,$(flow_route_inputs) $(if $(route_from_def),flow/route_def_write.tcl flow/route_def_read.tcl flow/route_def_summary.tcl) \
 		<(echo DRT_ITERATIONS=$(DRT_ITERATIONS) ROUTE_CORES=$(ROUTE_CORES)$(if $(route_from_def), ROUTE_FROM_DEF=1)))
 
 # setup, hold, slew and capacitance repair on the routed database (flow/eco.tcl); ECO_REPAIR=0
