@@ -14,18 +14,24 @@ foreach {getter setter} {getMinRoutingLayer setMinRoutingLayer getMaxRoutingLaye
     getMinLayerForClock setMinLayerForClock getMaxLayerForClock setMaxLayerForClock} {
   puts $stream "\$block $setter [$block $getter]"
 }
+# in name order, so that two databases that differ only in internal order give one file
+set locked {}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "LOCKED" } {
-    puts $stream "\[\$block findInst [list [$inst getName]]\] setPlacementStatus LOCKED"
+    lappend locked [$inst getName]
   }
 }
+foreach name [lsort $locked] {
+  puts $stream "\[\$block findInst [list $name]\] setPlacementStatus LOCKED"
+}
+set properties {}
 foreach property [odb::dbProperty_getProperties $block] {
   set name [$property getName]
   set found 0
   foreach kind {String Bool Int Double} {
     set typed [odb::db${kind}Property_find $block $name]
     if { $typed ne "NULL" } {
-      puts $stream "odb::db${kind}Property_create \$block [list $name] [list [$typed getValue]]"
+      lappend properties "odb::db${kind}Property_create \$block [list $name] [list [$typed getValue]]"
       set found 1
       break
     }
@@ -34,5 +40,6 @@ foreach property [odb::dbProperty_getProperties $block] {
     error "route_def_write: block property $name of no known type"
   }
 }
+puts $stream [join [lsort $properties] \n]
 close $stream
 route_def_summary $block $::env(RESULTS_DIR)/5_1_grt.summary
