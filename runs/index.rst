@@ -426,3 +426,13 @@ the clock tree.
      - 0 beyond the stock rules; ECO router 0 after 3 passes
      - 43,782 (414.72 x 105.57)
      - both-1.rst
+   * - both-2
+     - 68ed7d6 clone, empty build folder
+     - ``make signoff``: release 1.0 from the RTL (route-15's files), its sign-off and checks, then ECO 1 (eco-1's DEF): both SIGNOFF PASS (30 and 32 checks), 7,941 s
+     - +21.4 / +18.5 at SS, sign-off
+     - 0
+     - +9.1 at FF, sign-off
+     - 0
+     - 0 beyond the stock rules; routers 0 after 6 and 3 passes
+     - 43,782 (414.72 x 105.57)
+     - both-2.rst

@@ -103,7 +103,7 @@ change needs a reason from a report, a review or a failing test.
 | Vt mix | SLVT at most 28 % of cells | 5.23 % of 76,893 cells | `make own-checks` on route-15 |
 | SRAM read against the planned 316 ps (R9) | margin not negative | every read path keeps its margin, least 344.4 ps (typical-only macro view, estimate) | `make own-checks` on route-15 |
 | Hand-off views | model within 5 ps, pin order, abutment, committed views equal the rebuilt | model agreement within 0.88 ps at SS, TT and FF; pin order and abutment pass; rebuilt 5 of 5 | `make views-check`, `signoff run` on route-15 |
-| `make signoff` wall time | at most 5 h | 2 h 11 min (7,882 s) from an empty build folder on a clean clone, one command, on the project's machine (EPYC family 25); 3 h 19 min (11,951 s) on a second machine (EPYC family 23), which built a different layout; 2 h 18 min (8,273 s) as the sum of route-15's steps | route-16 (a595458), rebuild-1 (54057af), route-15 |
+| `make signoff` wall time | at most 5 h | both releases: 2 h 12 min (7,941 s) from an empty build folder on a clean clone, one command, on the project's machine (EPYC family 25); release 1.0 alone: 2 h 11 min (7,882 s); 3 h 19 min (11,951 s) on a second machine (EPYC family 23), which built a different layout; 2 h 18 min (8,273 s) as the sum of route-15's steps | both-2 (68ed7d6), route-16 (a595458), rebuild-1 (54057af), route-15 |
 
 ### Release 1.1 (ECO 1)
 
@@ -117,12 +117,14 @@ f1208b1, which is release 1.1, and `--release` on it read SIGNOFF PASS
 with 32 checks (the ECO's goals and the record among them). The own layout check fails on the same seven s_axis_tuser pins, so
 release 1.1 is not signed off by the requirements' definition either.
 `make signoff` builds release 1.0 and then ECO 1 (`make eco1-signoff`). On
-a clean clone of 182305c whose build folder held route-15's release build
-(run both-1), one `make signoff` read SIGNOFF PASS for both configurations,
-rebuilt eco-1's layout exactly and took 1 h 19 min; it exits with status 2
-because of the two own layout checks. With route-16's 1 h 33 min to build
-release 1.0 from nothing, a whole `make signoff` of both comes to about
-2 h 52 min; that was not run as one command from an empty build folder.
+a clean clone of 68ed7d6 with an empty build folder (run both-2,
+runs/both-2.rst), one `make signoff` rebuilt route-15's layout and eco-1's
+file for file, read **SIGNOFF PASS** for release 1.0 (30 checks, lock,
+rebuilt and record among them) and for ECO 1 (32 checks, frozen, goals and
+faults among them), passed both views checks and every own check but the
+two layout checks, and took **2 h 12 min** (7,941 s); it exits with status
+2 because of those two layout checks. Run both-1 had done the same from
+route-15's release build in 1 h 19 min.
 
 | Target | Limit | Release 1.1 (eco-1) | Release 1.0 (route-15) |
 |---|---|---|---|
