@@ -74,7 +74,8 @@ $(flow_hashes)/cts: $(PLACED_ODB) flow-always
 # routing. The stage databases carry an object order that follows how the multithreaded steps ran,
 # and the detailed router follows that order, so two builds with equal content could route apart
 # (runs/rebuild-1.rst); read back from the DEF, both gave one database. It changes the routing, so
-# release 1.0 is built without it
+# release 1.0 is built without it, and a whole build with it stopped in the ECO stage's reroute
+# (runs/route-17.rst)
 ROUTE_FROM_DEF ?= 0
 route_from_def = $(filter 1,$(ROUTE_FROM_DEF))
 

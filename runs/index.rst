@@ -436,3 +436,13 @@ the clock tree.
      - 0 beyond the stock rules; routers 0 after 6 and 3 passes
      - 43,782 (414.72 x 105.57)
      - both-2.rst
+   * - route-17
+     - a060e18, then bc0cdbb (clone, empty build folder)
+     - ``make final views ROUTE_FROM_DEF=1`` beside both-2: routed to 0 (17,005 / 1,831 / 732 / 11 / 6 / 6 / 0 on the second try), stopped in the ECO stage's reroute both times (25, then 3 violations after DRT-1231)
+     - +20.1 before the ECO, flow's reading
+     - 0
+     - +8.8 at FF before the ECO, flow's reading
+     - 0
+     - ECO reroute 3 violations; no layout
+     - 43,782 (414.72 x 105.57)
+     - route-17.rst

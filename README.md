@@ -62,10 +62,11 @@ one build (`build/flow/views/`). The flow logs each stage's md5
 (`make stage-hashes`) so that two builds can be compared. Figures come from
 route-15 unless the table names another run.
 
-`.ci/run` (`make ci`, now with the ECO's bench) passed on a clean clone of
-commit 1a7d1f0 on this machine in 10 minutes (601 s), with an empty HOME
-and nothing else running, and on a clean clone of 182305c in 663 s beside a
-whole sign-off run of the ECO configuration.
+`.ci/run` (`make ci`, with the ECO's bench and its saturation bench)
+passed on a clean clone of commit 0b47785 on this machine in 653 s, with an
+empty HOME, beside the ECO stage of route-17; before the saturation bench
+it passed on clean clones of 1a7d1f0 (601 s, nothing else running) and
+182305c (663 s).
 
 **RTL freeze.** The RTL is frozen at commit d508c34, the last commit that
 changed `rtl/`. The outline frozen with it is 414.72 x 105.57 um. A later RTL
@@ -270,10 +271,17 @@ it (eco/README.rst).
   and power and IR drop, are estimates.
 - A build can part from route-15 at detailed routing on another machine or
   under another load (runs/rebuild-1.rst), and `rebuilt` then fails on the
-  Liberty views alone. The `ROUTE_FROM_DEF=1` option removes the cause in
-  the two cases tried, but it changes the routing and is off for release
-  1.0; it has not been run through a whole release build. ECO 1 starts from
-  the release 1.0 database of the same build.
+  Liberty views alone. The `ROUTE_FROM_DEF=1` option removes the cause:
+  three placement databases of different internal order gave one
+  read-back database and one routed database. A whole build with it
+  (route-17, runs/route-17.rst) first showed that the DEF dropped the
+  routing layer limits (17 segments on M8), which the option now carries
+  over with the tap cells' status and the block's properties, checked by a
+  summary; both tries then stopped in the ECO stage, whose reroute lost an
+  access point on an untouched scan pin (DRT-1231) and did not converge
+  after the retry (3 violations), as in route-14. The option stays off;
+  release 1.0 and ECO 1 do not use it. ECO 1 starts from the release 1.0
+  database of the same build.
 - FREQ saturation is not exercised by the block bench, since it needs a
   frequency beyond the input contract. A unit bench of the patched
   `cr_table` alone (`make eco1-saturation`, in `make ci` and the ECO's own
