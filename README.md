@@ -273,7 +273,8 @@ it (eco/README.rst).
   under another load (runs/rebuild-1.rst), and `rebuilt` then fails on the
   Liberty views alone. The `ROUTE_FROM_DEF=1` option removes the cause:
   three placement databases of different internal order gave one
-  read-back database and one routed database. A whole build with it
+  read-back database and one routed database (two of them, through the
+  corrected scripts below, one read-back database). A whole build with it
   (route-17, runs/route-17.rst) first showed that the DEF dropped the
   routing layer limits (17 segments on M8), which the option now carries
   over with the tap cells' status and the block's properties, checked by a
