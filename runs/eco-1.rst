@@ -154,6 +154,15 @@ agreement within 0.88 ps with the early arcs), and ``make views-faults`` on
 the ECO's views saw every check fail on its broken copy, the early arc
 moved by 10 ps among them (-10.24 ps at SS).
 
+In this record the four-state run of the own checks took release 1.0's
+vectors. From commit a060e18 on it takes the patched copy's (qpsk: 4,708
+input beats against 4,694, the FREQ reads included; no control output
+unknown in qpsk, config and reset), and the own checks add the FREQ
+saturation bench (``make eco1-saturation``: the patched ``cr_table`` alone,
+6,060 reads over the whole 20-bit range of the frequency, 0 errors), which
+fails on a truncating copy and on one whose range test is one bit too
+narrow. Neither change touches the layout or the sign-off configuration.
+
 Early and late clock-to-output
 ------------------------------
 
