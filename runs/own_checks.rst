@@ -95,6 +95,15 @@ copies, outside the repository.
        copy's vectors
      - each of the nine runs that read FREQ fails at its first nonzero
        reply, for example qpsk at cycle 2999, ``.exp`` line 1450
+   * - DEF round trip summary of ``ROUTE_FROM_DEF=1``
+       (``flow/route_def_read.tcl``, ``flow/route_def_summary.tcl``)
+     - route-15's global-route database through the two scripts in a
+       scratch folder, with the line that sets the upper routing layer
+       taken out of ``5_1_grt.restore.tcl``
+     - ``route_def_read: the database read from the DEF differs from
+       5_1_grt.odb in its summary``, exit 2 (``getMaxRoutingLayer 10``
+       against 7); with the line in place the summaries are equal and the
+       read-back database is 63e5c999, as in route-17
    * - FREQ saturation bench (``eco/freq_saturation_tb.sv``,
        ``eco/check_freq_saturation.sh``)
      - ``make eco1-saturation-faults``: copies of the patched RTL with
