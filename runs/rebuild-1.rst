@@ -181,6 +181,14 @@ the ECO stage or on the second machine. Running every multithreaded step
 on one thread was not tried, since it would take the flow well past its
 5-hour budget.
 
+Later, run route-17 (runs/route-17.rst) ran the option through a whole
+build and found that the database read back from the DEF had lost the
+routing layer limits, so the routed files above (9fd8aa89...) hold 17
+signal segments on M8, above the flow's M7. The scripts now carry the
+limits, the tap cells' LOCKED status and the block's properties over and
+check them; through them the read-back database is 63e5c999. That build
+then stopped in the ECO stage's reroute.
+
 What follows
 ------------
 
