@@ -63,10 +63,10 @@ one build (`build/flow/views/`). The flow logs each stage's md5
 route-15 unless the table names another run.
 
 `.ci/run` (`make ci`, with the ECO's bench and its saturation bench)
-passed on a clean clone of commit 0b47785 on this machine in 653 s, with an
-empty HOME, beside the ECO stage of route-17; before the saturation bench
-it passed on clean clones of 1a7d1f0 (601 s, nothing else running) and
-182305c (663 s).
+passed on a clean clone of commit 9bff9be on this machine in 598 s with an
+empty HOME and nothing else running, and on one of 0b47785 in 653 s beside
+the ECO stage of route-17; before the saturation bench it passed on clean
+clones of 1a7d1f0 (601 s) and 182305c (663 s).
 
 **RTL freeze.** The RTL is frozen at commit d508c34, the last commit that
 changed `rtl/`. The outline frozen with it is 414.72 x 105.57 um. A later RTL
