@@ -50,7 +50,8 @@ Each OpenROAD session reads the whole layout, and two sessions at once
      - Pin order
 
 All hand-off files should come from one build. Route-15, the release, was
-built on the project's machine, and a second build there (route-16)
+built on the project's machine, and two later builds there from an empty
+build folder (route-16, and both-2, which built release 1.1 on top)
 repeated it file for file. A build on another machine of the same kind
 gave a different routed layout that met every limit, with Liberty figures
 about 1 ps from route-15's (run record *rebuild-1*): the stage databases
@@ -478,7 +479,12 @@ to them. Its Liberty views, late and early, are in ``views/eco1/`` and
 ``views/eco1/early/``, and ``make eco1-views`` writes the whole set into
 ``build/eco1/layout/views/``. Setup at SS is +18.5 ps against release
 1.0's +21.4 ps, hold and the clock figures are release 1.0's, and workload
-power is 73.84 mW (run record *eco-1*).
+power is 73.84 mW (run record *eco-1*). One ``make signoff`` from an empty
+build folder built both releases, read SIGNOFF PASS for each and rebuilt
+eco-1's layout (``6_final.def`` equal) in 2 h 12 min (run record
+*both-2*), so release 1.1's files come from the same kind of build as
+release 1.0's: its views belong with the ECO's GDS, netlist and SPEF of
+that build.
 
 
 Sign-off of route-15
