@@ -83,6 +83,15 @@ Second try, flow of commit bc0cdbb, from the same placement and clock tree:
        shorts net11713/net4 at (51.44, 13.34) and _019939_/net3 at
        (50.60, 37.75), a V5 cut spacing on net3), and the stage stopped
 
+A probe on the second try's routed database (a scratch copy of
+``flow/eco.tcl``, not kept) listed the 16 repair cells: two BUFx8, two
+BUFx6f and twelve HB1xp67 delay cells that ``repair_design`` took as slew
+buffers, the nearest 10.4 um from ``u_seg0.rdata[94]`` at (48.44, 37.80),
+so no new cell stands beside the pin that loses its access point. Running
+``pin_access`` for every cell before the reroute changed nothing: the
+router again reported 189, then 10 violations, then DRT-1231 on the same
+pin in its third pass.
+
 What the run shows: reading the global-route database back from its DEF
 makes the detailed router's input independent of how placement ran (three
 placement databases, one read-back database, one routed database each time);
