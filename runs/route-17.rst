@@ -86,7 +86,7 @@ Second try, flow of commit bc0cdbb, from the same placement and clock tree:
 A probe on the second try's routed database (a scratch copy of
 ``flow/eco.tcl``, not kept) listed the 16 repair cells: two BUFx8, two
 BUFx6f and twelve HB1xp67 delay cells that ``repair_design`` took as slew
-buffers, the nearest 10.4 um from ``u_seg0.rdata[94]`` at (48.44, 37.80),
+buffers, the nearest 10.7 um from ``u_seg0.rdata[94]`` at (48.44, 37.80),
 so no new cell stands beside the pin that loses its access point. Running
 ``pin_access`` for every cell before the reroute changed nothing: the
 router again reported 189, then 10 violations, then DRT-1231 on the same
