@@ -47,21 +47,19 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/own_checks.mk
 include scripts/cell_count.mk
-include eco/eco.mk
-include eco/layout.mk
+include scripts/compare_liberty.mk
 
 early: $(PLACED_ODB)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff_early
 
 # the whole sign-off from a clean checkout: layout to GDS and the hand-off views, the sign-off command
-# in both modes at every corner, then the project's own scripts, which run whatever the command's verdict;
-# then the same for ECO 1 (release 1.1) on release 1.0's final database
+# in both modes at every corner, then the project's own scripts, which run whatever the command's verdict
 signoff: $(FINAL_ODB) $(FINAL_GDS) views
 	status=0; \
 	signoff run $(CONFIG) -D work=$(FLOW_WORK) -j $(SIGNOFF_CORES) --out build/signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory views-compare || status=1; \
 	exit $$status
 
 # the placement picture that the README shows
@@ -84,8 +82,8 @@ ci:
 ci-function:
 	$(MAKE) --no-print-directory -j1 function
 	$(MAKE) --no-print-directory own-interlock
-	$(MAKE) --no-print-directory eco1-bench
-	$(MAKE) --no-print-directory eco1-saturation eco1-saturation-faults
+	$(MAKE) --no-print-directory own-saturation own-saturation-faults
+	$(MAKE) --no-print-directory views-compare-faults COMPARE_NEW=views COMPARE_OUT=build/views_compare_ci
 
 ci-flow:
 	$(MAKE) --no-print-directory -j1 place check-floorplan early

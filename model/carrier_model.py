@@ -6,7 +6,11 @@ from model import cr_arith as ar
 REGISTERS = ("MODULATION", "RADIUS0", "RADIUS1", "RADIUS2", "THRESH01", "THRESH12",
              "GAIN0", "GAIN1", "GAIN2", "OFFSET0", "OFFSET1", "OFFSET2", "FGAIN")
 WIDTHS = (2, 10, 10, 10, 10, 10, 8, 8, 8, 12, 12, 12, 8)
+FREQUENCY_ADDRESS = 30
 STATUS_ADDRESS = 31
+
+# a read sampled this many edges after the beat that ends a closing reference run sees the new frequency
+FREQUENCY_DELAY = 60
 
 OVERFLOW, LONG, INDEX, CONFLICT, DROPPED = 1, 2, 4, 8, 16
 ALL_FLAGS = 0x1F
@@ -39,14 +43,13 @@ def pack_iq(i, q):
 
 
 class Frame:
-    __slots__ = ("number", "index", "params", "discarded", "f_prev", "opened")
+    __slots__ = ("number", "index", "params", "discarded", "opened")
 
     def __init__(self, number, index, entry):
         self.number = number
         self.index = index
         self.discarded = entry is None
         self.params = None if entry is None else ar.RingParams(entry)
-        self.f_prev = None
         self.opened = False
 
 
@@ -102,6 +105,9 @@ class CarrierModel:
         self.frame_count = 0
         self.segment_count = 0
         self.epoch_replies = []
+        self.epoch = 0
+        self.frequency_updates = []
+        self.frequency_reads = []
         self.reset_state()
 
     def reset_state(self):
@@ -114,6 +120,10 @@ class CarrierModel:
         self.run = None
         self.reference = None
         self.segment = None
+        self.frequency = 0
+        self.frequency_register = 0
+        self.frequency_pending = []
+        self.last_frequency_read = None
 
     def run_lines(self, lines):
         release = None
@@ -140,9 +150,11 @@ class CarrierModel:
         self.items.append(["RESET"])
         self.note_overflow_clear(line)
         self.reset_state()
+        self.epoch += 1
 
     # classification
     def beat(self, line, edge, data, user):
+        self.beat_edge = edge
         tag = user & 0xF
         if tag == 0x8:
             self.configuration(line, edge, data)
@@ -213,7 +225,7 @@ class CarrierModel:
         if run is None:
             return
         self.run = None
-        closing = (run.phase(), run.kind)
+        closing = (run.phase(), run.kind, self.beat_edge)
         if self.segment is not None:
             self.close_segment(closing)
         if run.kind == "header" and self.frame.discarded:
@@ -237,19 +249,20 @@ class CarrierModel:
         params = frame.params
         symbols = segment.symbols
         length = len(symbols)
-        phi_open, open_kind = segment.opening
+        phi_open, open_kind, _ = segment.opening
 
+        # one frequency for the block, kept across frame starts
         if closing is None:
-            freq = frame.f_prev if frame.f_prev is not None else 0
+            freq = 0 if segment.first else self.frequency
         else:
-            phi_close, close_kind = closing
+            phi_close, close_kind, close_edge = closing
             measured = ar.measured_frequency(phi_open, phi_close, ar.D_OPEN[open_kind],
                                              ar.D_CLOSE[close_kind], length)
             if segment.first:
                 freq = measured
             else:
-                freq = ar.frequency_update(frame.f_prev, measured, params.fgain)
-            frame.f_prev = freq
+                freq = ar.frequency_update(self.frequency, measured, params.fgain)
+            self.load_frequency(close_edge, freq, segment.first, measured, params.fgain)
 
         metrics = []
         for i, q, _ in symbols:
@@ -285,6 +298,17 @@ class CarrierModel:
             self.symbols.append((line, i_out, q_out, frame.number, segment.number, j, freq))
             a20, points, k = metrics[j]
             theta = ar.loop_step(theta, a20, points, k, freq, 1)
+
+    def load_frequency(self, edge, freq, first, measured, fgain):
+        self.frequency_updates.append((self.epoch, edge, self.frequency, freq, first, measured, fgain))
+        self.frequency = freq
+        self.frequency_pending.append((edge + FREQUENCY_DELAY, freq))
+
+    def frequency_at(self, edge):
+        while self.frequency_pending and self.frequency_pending[0][0] <= edge:
+            self.frequency_register = self.frequency_pending.pop(0)[1]
+        self.last_frequency_read = edge
+        return ar.sat(self.frequency_register, -2048, 2047) & 0xFFF
 
     # configuration packets and status
     def configuration(self, line, edge, word):
@@ -342,6 +366,11 @@ class CarrierModel:
         if address == STATUS_ADDRESS:
             overflow, mask = self.overflow_view(line)
             value = (self.flags & ~OVERFLOW) | overflow
+        elif address == FREQUENCY_ADDRESS:
+            if entry >= self.table_entries:
+                self.flags |= INDEX
+            value = self.frequency_at(edge)
+            self.frequency_reads.append((self.epoch, edge, value, self.frequency_register))
         elif entry >= self.table_entries:
             self.flags |= INDEX
             value = 0

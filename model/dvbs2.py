@@ -122,9 +122,15 @@ class Stream:
         if entry < 32 and address < len(REGISTERS):
             self.table[entry][REGISTERS[address]] = value & ((1 << WIDTHS[address]) - 1)
 
-    def read(self, entry, address, into=None):
+    def read(self, entry, address, into=None, after=None):
+        """Queue a read. With after, its beat is placed that many cycles after the last header or pilot
+        symbol scheduled ahead of it, and the symbols around it keep their order."""
         target = self.queue if into is None else into
-        target.append(("beat", "config", config_header(OPCODE_READ, entry, address), TAG_CONFIG, None))
+        word = config_header(OPCODE_READ, entry, address)
+        if after is None:
+            target.append(("beat", "config", word, TAG_CONFIG, None))
+        else:
+            target.append(("timed", after, word, TAG_CONFIG))
 
     def flush(self, into=None):
         target = self.queue if into is None else into
@@ -219,8 +225,10 @@ class Stream:
         half_tokens = 0
         wasted = []
         full = False
+        timed = {}
+        last_reference = None
 
-        def cycle(beat=None, rst_n=1):
+        def line(beat, rst_n):
             nonlocal half_tokens
             if half_tokens == capacity:
                 wasted.append(len(lines))
@@ -230,6 +238,17 @@ class Stream:
                 lines.append((rst_n, 0, 0, 0))
             else:
                 lines.append((rst_n, 1, beat[0], beat[1]))
+
+        # a timed beat takes the place of an idle cycle, or goes ahead of the beat due in its cycle
+        def cycle(beat=None, rst_n=1):
+            if len(lines) in timed:
+                if not rst_n:
+                    raise RuntimeError("timed beat at line %d falls into a reset" % len(lines))
+                while len(lines) in timed:
+                    line(timed.pop(len(lines)), 1)
+                if beat is None:
+                    return
+            line(beat, rst_n)
 
         for item in self.queue:
             kind = item[0]
@@ -247,6 +266,16 @@ class Stream:
                     meta[len(lines) - 1] = info
                 else:
                     cycle((word, user))
+                if beat_kind in ("header", "pilot"):
+                    last_reference = len(lines) - 1
+            elif kind == "timed":
+                _, after, word, user = item
+                if last_reference is None:
+                    raise RuntimeError("timed beat with no reference ahead of it")
+                target = last_reference + after
+                if target < len(lines) or target in timed:
+                    raise RuntimeError("timed beat at line %d cannot be placed" % target)
+                timed[target] = (word, user)
             elif kind == "idle":
                 for _ in range(item[1]):
                     cycle()
@@ -254,13 +283,18 @@ class Stream:
                 while half_tokens < capacity - 1:
                     cycle()
             elif kind == "reset":
+                if timed:
+                    raise RuntimeError("timed beat at line %d placed beyond a reset" % min(timed))
                 for _ in range(item[1]):
                     cycle(rst_n=0)
                 half_tokens = 0
+                last_reference = None
             elif kind == "rate":
                 full = item[1]
             elif kind == "mark":
                 marks[item[1]] = len(lines)
+        while timed:
+            cycle()
         return lines, meta, marks, wasted
 
 

@@ -3,7 +3,8 @@ import os
 import sys
 import time
 
-from model.carrier_model import CarrierModel, format_items
+from model import cr_arith as ar
+from model.carrier_model import FREQUENCY_DELAY, CarrierModel, format_items
 from model.dvbs2 import (BURST_BOUND, OPCODE_FLUSH, OPCODE_IGNORED, OPCODE_WRITE, TAG_CONFIG, Channel, Stream,
                          burst_excess, config_header, data_symbol_count, fill)
 from model.schedule import PILOT_SPACING, SEGMENT_SPACING, SPACING_SEGMENTS
@@ -12,7 +13,14 @@ CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TAIL = 30000
 RESET_CYCLES = 8
 NOMINAL_ESN0_DB = (14.0, 18.0, 20.0, 23.0)
+FREQ = 30
 STATUS = 31
+
+# FREQ reads by edge after the last beat of a closing reference run. The beat that ends the run
+# follows it directly in every case, so the new value is due from 61 on
+EDGE_READS = (60, 61)
+NEAR_READS = (57, 60, 61, 64)
+WIDE_READS = (54, 59, 60, 61, 62, 67)
 
 
 class Case:
@@ -25,6 +33,8 @@ class Case:
         self.require = []
         self.overflow_frame = None
         self.below_spacing = None
+        self.dropped_reads = 0
+        self.frequency_edges = 0
         self.model = None
 
 
@@ -44,6 +54,19 @@ def insert(inserts, position):
     return inserts.setdefault(position, [])
 
 
+def frequency_reads(stream, inserts, position, offsets, entry=0):
+    # offsets count from the last beat of the reference run that ends at this position
+    for offset in offsets:
+        stream.read(entry, FREQ, into=insert(inserts, position), after=offset)
+
+
+def segment_reads(stream, inserts, entry, size, offset=700):
+    count = data_symbol_count(stream.table[entry]["MODULATION"], size)
+    for start in range(0, count, 1440):
+        if start + offset < count:
+            stream.read(entry, FREQ, into=insert(inserts, start + offset))
+
+
 def terminate(stream, entry):
     # the closing header ends the last segment, and its one data symbol stays open
     frame(stream, entry, "short", truncate=1)
@@ -53,34 +76,80 @@ def terminate(stream, entry):
 # single constellation runs
 def case_qpsk():
     stream = new_stream(1, 0.9e-4)
-    frame(stream, 0, "normal")
-    frame(stream, 0, "short")
+
+    # FREQ is 0 from power-up until the second reference's segment has its estimate
+    stream.read(0, FREQ)
+    inserts = {}
+    stream.read(0, FREQ, into=insert(inserts, 700))
+    for block, offsets in ((1, NEAR_READS), (2, WIDE_READS), (3, EDGE_READS), (12, NEAR_READS),
+                           (21, EDGE_READS)):
+        frequency_reads(stream, inserts, 1440 * block, offsets)
+    frame(stream, 0, "normal", inserts=inserts)
+
+    # the frame start keeps F, and the header's update and the first segment's raw value follow
+    inserts = {}
+    stream.read(0, FREQ, into=insert(inserts, ("header", 40)))
+    frequency_reads(stream, inserts, 0, WIDE_READS)
+    stream.read(0, FREQ, into=insert(inserts, 700))
+    frequency_reads(stream, inserts, 1440, NEAR_READS)
+    stream.read(0, FREQ, into=insert(inserts, 5000))
+    frame(stream, 0, "short", inserts=inserts)
     terminate(stream, 0)
-    return Case("qpsk", "QPSK normal and short frames, table entry 0", stream)
+    for offset in EDGE_READS:
+        stream.read(0, FREQ, after=offset)
+    case = Case("qpsk", "QPSK normal and short frames, table entry 0, FREQ from power-up and on both sides "
+                "of its update edge", stream)
+    case.frequency_edges = 7
+    return case
 
 
 def case_psk8():
     stream = new_stream(2, -0.7e-4)
-    frame(stream, 1, "short")
-    frame(stream, 1, "short")
+    inserts = {}
+    frequency_reads(stream, inserts, 1440, EDGE_READS, entry=1)
+    frequency_reads(stream, inserts, 2880, NEAR_READS, entry=1)
+    segment_reads(stream, inserts, 1, "short")
+    frame(stream, 1, "short", inserts=inserts)
+    inserts = {}
+    frequency_reads(stream, inserts, 0, NEAR_READS, entry=1)
+    frequency_reads(stream, inserts, 2880, EDGE_READS, entry=1)
+    frame(stream, 1, "short", inserts=inserts)
     terminate(stream, 1)
-    return Case("psk8", "8PSK short frames, table entry 1", stream)
+    case = Case("psk8", "8PSK short frames, table entry 1, negative FREQ", stream)
+    case.frequency_edges = 4
+    return case
 
 
 def case_apsk16():
     stream = new_stream(3, 1.0e-4)
-    frame(stream, 2, "normal")
-    frame(stream, 2, "short")
+    inserts = {}
+    for block in (1, 6, 11):
+        frequency_reads(stream, inserts, 1440 * block, EDGE_READS, entry=2)
+    frame(stream, 2, "normal", inserts=inserts)
+    inserts = {}
+    frequency_reads(stream, inserts, 0, NEAR_READS, entry=2)
+    segment_reads(stream, inserts, 2, "short")
+    frame(stream, 2, "short", inserts=inserts)
     terminate(stream, 2)
-    return Case("apsk16", "16APSK normal and short frames, table entry 2", stream)
+    case = Case("apsk16", "16APSK normal and short frames, table entry 2", stream)
+    case.frequency_edges = 4
+    return case
 
 
 def case_apsk32():
     stream = new_stream(4, -1.0e-4)
-    frame(stream, 3, "normal")
-    frame(stream, 3, "short")
+    inserts = {}
+    for block in (1, 3, 7):
+        frequency_reads(stream, inserts, 1440 * block, EDGE_READS, entry=3)
+    frame(stream, 3, "normal", inserts=inserts)
+    inserts = {}
+    frequency_reads(stream, inserts, 0, EDGE_READS, entry=3)
+    segment_reads(stream, inserts, 3, "short")
+    frame(stream, 3, "short", inserts=inserts)
     terminate(stream, 3)
-    return Case("apsk32", "32APSK normal and short frames, table entry 3", stream)
+    case = Case("apsk32", "32APSK normal and short frames, table entry 3", stream)
+    case.frequency_edges = 4
+    return case
 
 
 # frame by frame changes
@@ -98,14 +167,21 @@ def case_mixed():
         for address, value in registers.items():
             stream.write(entry, address, value)
     stream.read(11, 12)
+
+    # FREQ in every segment, smoothed with each frame's own FGAIN
     for entry, size in ((10, "short"), (9, "short"), (11, "short"), (8, "short")):
-        frame(stream, entry, size)
+        inserts = {}
+        frequency_reads(stream, inserts, 0, EDGE_READS, entry=entry)
+        segment_reads(stream, inserts, entry, size)
+        frame(stream, entry, size, inserts=inserts)
 
     # a pilot block directly after the header opens the first segment
-    # ignored writes pad the block so that the two references end 66 beats apart
+    # ignored writes and two FREQ reads pad the block so that the two references end 66 beats apart
     inserts = {}
-    for _ in range(15):
+    for _ in range(14):
         stream.write(12, 20, 0, into=insert(inserts, ("pilot", 0, 18)))
+    frequency_reads(stream, inserts, ("pilot", 0, 0), EDGE_READS, entry=3)
+    frequency_reads(stream, inserts, 1440, EDGE_READS, entry=3)
     frame(stream, 3, "short", leading_pilots=True, inserts=inserts)
 
     # the last segment of a short QPSK frame arrives as one burst at the bound, and two short 32APSK
@@ -117,8 +193,11 @@ def case_mixed():
     frame(stream, 3, "short")
     frame(stream, 3, "short")
     terminate(stream, 3)
-    return Case("mixed", "frame by frame changes among the four constellations and table entries 3, 8 to 11, "
-                "a burst at the bound ahead of short 32APSK frames", stream)
+    case = Case("mixed", "frame by frame changes among the four constellations and table entries 3, 8 to 11, "
+                "FREQ in every segment of the changing frames, a burst at the bound ahead of short 32APSK frames",
+                stream)
+    case.frequency_edges = 5
+    return case
 
 
 # sustained workload
@@ -193,6 +272,12 @@ def case_config(table_entries):
     stream.write(3, 5, 225, into=insert(inserts, 100))
     stream.read(3, 3, into=insert(inserts, ("pilot", 1, 5)))
     stream.read(3, 5, into=insert(inserts, 1001))
+
+    # the sixth read of a burst is dropped when some of the reads are FREQ
+    for entry, address in ((0, FREQ), (5, 1), (20, FREQ), (0, STATUS), (9, FREQ), (1, FREQ)):
+        stream.read(entry, address, into=insert(inserts, 2000))
+    stream.read(0, STATUS, into=insert(inserts, 2100))
+    stream.write(0, STATUS, 0x10, into=insert(inserts, 2101))
     frame(stream, 3, "short", inserts=inserts)
 
     # a write one beat ahead of the frame start is seen, one inside the header is not
@@ -210,38 +295,85 @@ def case_config(table_entries):
     for entry in range(table_entries):
         stream.write(entry, 4, 0x100 + entry)
         stream.idle(2)
+
+    # FREQ at every entry index, where writes to it are ignored and change no other register
+    stream.write(0, STATUS, 0x1F)
+    stream.write(3, FREQ, 0x155)
+    stream.read(3, FREQ)
+    stream.read(0, STATUS)
+    stream.idle(8)
+    if table_entries < 32:
+        stream.write(table_entries, FREQ, 0x2AA)
+        stream.read(0, STATUS)
+        stream.write(0, STATUS, 0x1F)
+        stream.read(31, FREQ)
+        stream.read(0, STATUS)
+        stream.write(0, STATUS, 0x1F)
+        stream.idle(8)
+    for entry in range(32):
+        stream.write(entry, FREQ, 0x800 | entry)
+        stream.read(entry, FREQ)
+        stream.idle(1)
+    stream.read(0, STATUS)
+    stream.write(0, STATUS, 0x1F)
+    stream.idle(8)
+
     for entry in range(table_entries):
         for address in range(13):
             stream.read(entry, address)
             stream.idle(3)
     terminate(stream, 3)
-    return Case("config", "table writes and reads during traffic, outstanding read bound, status clear", stream)
+    case = Case("config", "table writes and reads during traffic, outstanding read bound, status clear, FREQ "
+                "at every entry index. FREQ saturation is not exercised, because it needs a frequency beyond the "
+                "input contract", stream)
+    case.dropped_reads = 8
+    return case
 
 
 # flush
 def case_flush():
     stream = new_stream(8, 0.7e-4)
-    frame(stream, 2, "short")
+    inserts = {}
+    frequency_reads(stream, inserts, 1440, EDGE_READS, entry=2)
+    frame(stream, 2, "short", inserts=inserts)
 
     # the header closes the frame's last segment, and the flush closes a one-symbol segment right
     # behind it, so both ask for their combiner step within a few cycles
+    # the header's FREQ update still arrives, and the flushed first segment loads nothing
     frame(stream, 3, "short", truncate=1)
     stream.flush()
+    stream.read(0, FREQ)
+    for offset in WIDE_READS:
+        stream.read(0, FREQ, after=offset)
 
     inserts = {}
+    stream.read(0, FREQ, into=insert(inserts, ("header", 30)))
+    frequency_reads(stream, inserts, 1440, EDGE_READS)
+    stream.read(0, FREQ, into=insert(inserts, 1999))
     stream.flush(into=insert(inserts, 2000))
+    stream.read(0, FREQ, into=insert(inserts, 2000))
     stream.read(0, STATUS, into=insert(inserts, 2100))
+    stream.read(0, FREQ, into=insert(inserts, 2200))
     frame(stream, 3, "short", inserts=inserts, truncate=2300)
 
+    # the abandoned pilot block loads nothing
     inserts = {}
+    stream.read(0, FREQ, into=insert(inserts, ("pilot", 1, 5)))
     stream.flush(into=insert(inserts, ("pilot", 1, 10)))
+    frequency_reads(stream, inserts, 1440, NEAR_READS)
     frame(stream, 7, "short", inserts=inserts, truncate=1600)
 
-    frame(stream, 3, "short")
+    inserts = {}
+    frequency_reads(stream, inserts, 0, EDGE_READS)
+    frequency_reads(stream, inserts, 1440, NEAR_READS)
+    frequency_reads(stream, inserts, 2880, EDGE_READS)
+    frame(stream, 3, "short", inserts=inserts)
     stream.flush()
+    stream.read(0, FREQ)
     stream.read(0, STATUS)
     case = Case("flush", "flush right after a header that closes a segment, flush in mid segment, flush during "
-                "a closing pilot block, stream ending with a flush", stream)
+                "a closing pilot block, stream ending with a flush, FREQ kept by each flush", stream)
+    case.frequency_edges = 4
     case.below_spacing = ("a flush right behind a header closes a one-symbol segment, and the strict run "
                           "fails on any segment lost to an overflow")
     return case
@@ -281,17 +413,25 @@ def case_errors(table_entries):
     stream.read(0, STATUS, into=insert(inserts, 1600))
     stream.write(0, STATUS, 0x08, into=insert(inserts, 1700))
     stream.read(0, STATUS, into=insert(inserts, 1800))
+    frequency_reads(stream, inserts, 1440, EDGE_READS)
     frame(stream, 3, "short", inserts=inserts)
 
+    # the over-long cut leaves FREQ as the header set it
     inserts = {}
+    frequency_reads(stream, inserts, 0, NEAR_READS)
     stream.read(0, STATUS, into=insert(inserts, 1500))
     stream.write(0, STATUS, 0x02, into=insert(inserts, 1600))
     stream.read(0, STATUS, into=insert(inserts, 1650))
+    stream.read(0, FREQ, into=insert(inserts, 1650))
     frame(stream, 3, "short", pilots=False, inserts=inserts, truncate=1700)
 
-    frame(stream, 3, "short")
+    inserts = {}
+    frequency_reads(stream, inserts, 1440, EDGE_READS)
+    frame(stream, 3, "short", inserts=inserts)
     if table_entries < 32:
+        # the discarded frame's header still closes the last segment and loads FREQ
         inserts = {}
+        frequency_reads(stream, inserts, 0, EDGE_READS)
         stream.write(table_entries, 1, 200, into=insert(inserts, 100))
         stream.read(table_entries, 1, into=insert(inserts, 200))
         stream.read(table_entries, STATUS, into=insert(inserts, 300))
@@ -305,11 +445,15 @@ def case_errors(table_entries):
     stream.channel.phase_noise = 0.0
     stream.channel.phase = -64.0 / (1 << 20)
     stream.channel.esn0_db = 60.0
-    stream.frame(3, "short")
+    inserts = {}
+    frequency_reads(stream, inserts, 1440, EDGE_READS)
+    stream.frame(3, "short", inserts=inserts)
     stream.channel.frequency, stream.channel.phase_noise = saved
     terminate(stream, 3)
-    return Case("errors", "conflicting tags, over-long segment, index beyond TABLE_ENTRIES when below 32, "
-                "phases just below a full turn", stream)
+    case = Case("errors", "conflicting tags, over-long segment, index beyond TABLE_ENTRIES when below 32, "
+                "phases just below a full turn, FREQ across the cut and the discarded frame", stream)
+    case.frequency_edges = 5
+    return case
 
 
 # resets
@@ -318,32 +462,61 @@ def case_reset():
     inserts = {}
     stream.write(0, 1, 280, into=insert(inserts, 100))
     stream.read(0, 1, into=insert(inserts, 101))
+    stream.read(0, FREQ, into=insert(inserts, 700))
+    frequency_reads(stream, inserts, 1440, EDGE_READS)
+    stream.read(0, FREQ, into=insert(inserts, 4400))
     frame(stream, 1, "short", inserts=inserts, truncate=4500)
     stream.reset(6)
 
+    # FREQ is 0 from the first cycle after each reset until the second reference's segment has its estimate
+    stream.read(0, FREQ)
     inserts = {}
     stream.read(0, 1, into=insert(inserts, 50))
+    stream.read(0, FREQ, into=insert(inserts, 50))
+    frequency_reads(stream, inserts, 1440, NEAR_READS)
     first = frame(stream, 3, "short", inserts=inserts)
     # the required frame drains through both passes before the next reset
     frame(stream, 2, "short", truncate=2000)
     frame(stream, 2, "short", truncate=4000)
-    frame(stream, 2, "short", truncate=3000)
+    inserts = {}
+    stream.read(0, FREQ, into=insert(inserts, 2900))
+    frame(stream, 2, "short", inserts=inserts, truncate=3000)
     stream.reset(5)
 
+    stream.read(2, FREQ)
     stream.read(2, 7)
-    second = frame(stream, 3, "short")
+    inserts = {}
+    frequency_reads(stream, inserts, 1440, EDGE_READS, entry=2)
+    second = frame(stream, 3, "short", inserts=inserts)
     frame(stream, 2, "short", truncate=4000)
     frame(stream, 2, "short", truncate=3000)
 
     # a reset while both backward slots hold tracks in flight. the cut places it in one of the few cycles in
     # which backward slot 1 holds a finished track word that waits for its write slot
-    frame(stream, 1, "normal", truncate=4989)
+    inserts = {}
+    stream.read(0, FREQ, into=insert(inserts, 4000))
+    frame(stream, 1, "normal", inserts=inserts, truncate=4989)
     stream.reset(3)
-    third = frame(stream, 3, "short")
+    stream.read(0, FREQ)
+    inserts = {}
+    frequency_reads(stream, inserts, 1440, EDGE_READS)
+    third = frame(stream, 3, "short", inserts=inserts)
     terminate(stream, 3)
-    case = Case("reset", "resets in mid traffic, a frame start and a read in the first cycle after reset",
-                stream, mode="lossy")
+
+    # a reset 10 data symbols after a pilot block closes a segment discards the FREQ update in flight.
+    # the idle lets the required frame drain through both passes first
+    stream.idle(20000)
+    stream.reset(4)
+    frame(stream, 3, "short", truncate=1450)
+    stream.reset(3)
+    stream.read(0, FREQ)
+    stream.idle(80)
+    stream.read(0, FREQ)
+    case = Case("reset", "resets in mid traffic, a frame start in the first cycle after power-up, a FREQ read in "
+                "the first cycle after every later reset, then a table read, a reset inside the 64 edges of a "
+                "FREQ update", stream, mode="lossy")
     case.require = [first, second, third]
+    case.frequency_edges = 4
     return case
 
 
@@ -509,6 +682,32 @@ def segment_spacing(lines, table_entries):
     return fewest, openings
 
 
+def reply12(value):
+    return ar.sat(value, -2048, 2047) & 0xFFF
+
+
+def frequency_coverage(model):
+    """Updates read on both sides of their edge, and loads whose reads tell raw from smoothed."""
+    updates = model.frequency_updates
+    edges = raw = smoothed = 0
+    for number, (epoch, edge, old, new, first, measured, fgain) in enumerate(updates):
+        limit = None
+        if number + 1 < len(updates) and updates[number + 1][0] == epoch:
+            limit = updates[number + 1][1] + FREQUENCY_DELAY
+        offsets = {read_edge - edge for read_epoch, read_edge, _, _ in model.frequency_reads
+                   if read_epoch == epoch and read_edge >= edge and (limit is None or read_edge < limit)}
+        if {FREQUENCY_DELAY - 1, FREQUENCY_DELAY} <= offsets and reply12(old) != reply12(new):
+            edges += 1
+        if not any(offset >= FREQUENCY_DELAY for offset in offsets):
+            continue
+        if first and reply12(ar.frequency_update(old, measured, fgain)) != reply12(new):
+            raw += 1
+        if not first and reply12(measured) != reply12(new):
+            smoothed += 1
+    saturated = sum(1 for read in model.frequency_reads if not -2048 <= read[3] <= 2047)
+    return edges, raw, smoothed, saturated
+
+
 def write_case(case, table_entries, folder):
     lines, meta, marks, wasted = case.stream.schedule()
     window = None
@@ -519,6 +718,20 @@ def write_case(case, table_entries, folder):
     case.model = model
     if model.frame_count != len(case.stream.frames):
         raise RuntimeError("%s: frame numbering differs" % case.name)
+    if model.dropped_reads != case.dropped_reads:
+        raise RuntimeError("%s: %d reads dropped, %d planned" % (case.name, model.dropped_reads, case.dropped_reads))
+
+    # FREQ reads. saturation needs a frequency beyond the input contract, so no case reaches it
+    if model.frequency_reads:
+        edges, raw, smoothed, saturated = frequency_coverage(model)
+        print("%s: %d FREQ reads, %d updates read at both edges %d and %d, %d raw and %d smoothed loads told "
+              "apart, %d saturated" % (case.name, len(model.frequency_reads), edges, FREQUENCY_DELAY - 1,
+                                       FREQUENCY_DELAY, raw, smoothed, saturated))
+        if edges < case.frequency_edges:
+            raise RuntimeError("%s: %d FREQ updates read on both sides of their edge, %d planned"
+                               % (case.name, edges, case.frequency_edges))
+        if saturated:
+            raise RuntimeError("%s: FREQ saturates, which the case text does not say" % case.name)
 
     # input contract
     if window is None:

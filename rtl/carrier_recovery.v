@@ -173,6 +173,7 @@ module carrier_recovery #(
   wire        reply_take;
   wire [19:0] reply_data;
   wire [4:0]  reply_entry;
+  wire [19:0] freq_prev;
 
   cr_table #(
     .TABLE_ENTRIES(TABLE_ENTRIES)
@@ -192,6 +193,7 @@ module carrier_recovery #(
     .flag_long(flag_long),
     .flag_index(flag_index),
     .flag_conflict(flag_conflict),
+    .freq_prev(freq_prev),
     .snap_modulation(snap_modulation),
     .snap_thresh01(snap_thresh01),
     .snap_thresh12(snap_thresh12),
@@ -245,7 +247,8 @@ module carrier_recovery #(
     .result_phi_open(result_phi_open),
     .result_open_header(result_open_header),
     .result_phi_close(result_phi_close),
-    .result_close_header(result_close_header)
+    .result_close_header(result_close_header),
+    .freq_prev(freq_prev)
   );
 
   // segment control

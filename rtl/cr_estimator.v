@@ -25,7 +25,8 @@ module cr_estimator (
   output reg [19:0] result_phi_open,
   output reg        result_open_header,
   output reg [19:0] result_phi_close,
-  output reg        result_close_header
+  output reg        result_close_header,
+  output reg signed [19:0] freq_prev
 );
 
   localparam [25:0] SOF = 26'h18D2E82;
@@ -46,7 +47,6 @@ module cr_estimator (
   reg signed [15:0] sum_q;
   reg        [19:0] phi_last;
   reg               last_header;
-  reg signed [19:0] freq_prev;
   reg        [7:0]  fgain_open;
 
   reg               job_closes;

@@ -17,6 +17,7 @@ module cr_table #(
   input             flag_long,
   input             flag_index,
   input             flag_conflict,
+  input      [19:0] freq_prev,
 
   output     [1:0]  snap_modulation,
   output     [9:0]  snap_thresh01,
@@ -43,6 +44,7 @@ module cr_table #(
   localparam [119:0] DEFAULT_16APSK = {8'd64, 12'd0, 12'd171, 12'd512, 8'd0, 8'd21, 8'd64, 10'd1023, 10'd198, 10'd0, 10'd300, 10'd95, 2'd2};
   localparam [119:0] DEFAULT_32APSK = {8'd64, 12'd0, 12'd171, 12'd512, 8'd16, 8'd21, 8'd64, 10'd231, 10'd110, 10'd300, 10'd162, 10'd57, 2'd3};
 
+  localparam FREQ_ADDR = 5'd30;
   localparam STATUS_ADDR = 5'd31;
 
   // status flags and decoded requests
@@ -263,12 +265,19 @@ module cr_table #(
     write_data <= cfg_data;
   end
 
+  // frequency register, saturated to 12 bits
+  wire        freq_fits = freq_prev[19:11] == {9{freq_prev[19]}};
+  wire [11:0] freq_read = freq_fits ? freq_prev[11:0] : {freq_prev[19], {11{~freq_prev[19]}}};
+
   reg  [19:0]  read_value;
 
+  // FREQ is decoded ahead of read_bad because it answers at every entry index
   always @(*) begin
     read_value = 20'd0;
     if (read_addr == STATUS_ADDR)
       read_value = {15'd0, read_status};
+    else if (read_addr == FREQ_ADDR)
+      read_value = {8'd0, freq_read};
     else if (!read_bad)
       case (read_addr)
         5'd0: read_value = {18'd0, selected[1:0]};

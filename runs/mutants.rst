@@ -308,3 +308,39 @@ In a four-state simulation with the kit's macro model, a read at an
 unknown address corrupts the whole macro, which a real macro does not
 do. The streamer's read address has no reset, so mutant 93 would show in
 such a run before the streamer's first read.
+
+FREQ register in the main RTL
+-----------------------------
+
+Revision 2.0 carries the frequency register in ``rtl/``, with the vectors
+that read it in ``tests/cases/``. ``signoff run --only
+lock,design,bench,coverage,mutants`` with 4 threads ran on the working tree
+on top of commit 57442f7, before it was committed::
+
+    PASS  mutants      2 of 2 items passed, 263 s
+    93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Over all modules
+     - Control logic
+     - Survivors
+   * - working tree on top of 1a79d14
+     - 28 of 30
+     - 18 of 20
+     - 8, 29, 93, 106
+   * - working tree on top of 57442f7
+     - 28 of 30
+     - 18 of 20
+     - 8, 29, 93, 106
+
+The draw is the one of release 1.1's sign-off on its patched copy, mutant
+for mutant, and every mutant has the same verdict and is caught by the
+same run. Mutant 93 is now reported at ``carrier_recovery.v:559``, because
+the register's wire and port connections add three lines ahead of it. No
+mutant was drawn in the new read logic of ``cr_table``. The modules of the
+formal set-ups are unchanged, and ``formal/mutants/run.sh`` was not run
+again.

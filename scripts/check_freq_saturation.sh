@@ -1,11 +1,8 @@
 #!/bin/sh
-# Runs eco/freq_saturation_tb.sv on the patched copy's cr_table in Icarus Verilog and fails unless every
-# read of FREQ returns the saturated value (Carrier recovery interface, section Frequency register).
-# SATURATION_RTL names the RTL folder, SATURATION_OUT the output folder.
 set -u
 
-rtl=${SATURATION_RTL:-build/eco1/tree/rtl}
-out=${SATURATION_OUT:-build/eco1/own/saturation}
+rtl=${SATURATION_RTL:-rtl}
+out=${SATURATION_OUT:-build/own/saturation}
 
 for tool in iverilog vvp; do
   if ! command -v $tool > /dev/null; then
@@ -20,7 +17,7 @@ fi
 sources=$(ls $rtl/*.v)
 
 mkdir -p $out
-if ! iverilog -g2012 -o $out/sim -s freq_saturation_tb eco/freq_saturation_tb.sv tb/icg_model.v \
+if ! iverilog -g2012 -o $out/sim -s freq_saturation_tb tb/freq_saturation_tb.sv tb/icg_model.v \
     $sources > $out/build.log 2>&1; then
   cat $out/build.log
   echo "FAIL freq saturation: compile"

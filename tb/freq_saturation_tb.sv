@@ -1,8 +1,3 @@
-// Unit bench for the FREQ read of ECO 1 (Carrier recovery interface, section Frequency register):
-// cr_table of the patched copy alone, its frequency input driven directly, so that values beyond the
-// input contract reach the saturation. Each read of address 30 must return the 20-bit two's-complement
-// input narrowed to 12 bits with saturation (7FF above 2047, 800 below -2048), zero-extended, with the
-// entry index of the read, at every entry index 0 to 31.
 `timescale 1ns/1ps
 
 module freq_saturation_tb;
@@ -59,7 +54,7 @@ module freq_saturation_tb;
 
   always #0.5 clk = ~clk;
 
-  // the reference: the specification's saturation, written independently of the RTL
+  // expected reply, independent of the rtl
   function automatic [19:0] saturated(input [19:0] value);
     integer signed_value;
     begin
