@@ -10,7 +10,8 @@ The specification was then fixed as the table records. A second review of
 the specification, against the same requirements, gave rows R12 to R14.
 Rows R15 to R17 come from the layout runs and the bench work after the RTL
 freeze. Rows R18 to R23 come from the review of ECO 1, the frequency
-read-back of release 1.1, and from its runs.
+read-back of release 1.1, and from its runs. Rows R24 to R28 come from the
+review of revision 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -287,4 +288,61 @@ read-back of release 1.1, and from its runs.
        check. The model agreement holds the early arcs within 5 ps too.
      - views check at SS, TT and FF, and ``make views-faults``, where an
        early arc moved by 10 ps fails the agreement
-
+   * - R24
+     - Clock arrival under the chip. A new placement and tree can move the
+       mean insertion delay at SS from 274 to 304 ps while insertion and skew
+       stay inside 350 and 80 ps. The chip balances its eight copies to the
+       released arrival, so every output path loses 30 ps and input hold
+       tightens by 30 ps, seen only at chip level.
+     - major
+     - The mean and the latest arrival at the flip-flops stay within 10 ps
+       of release 1.0's at SS, TT and FF (mean 245.8, 200.0, 176.3 ps;
+       latest 274.0, 224.7, 200.0 ps), trimmed at the clock root if needed.
+       Every boundary arc is compared with release 1.1's Liberty, and the
+       differences are listed in the integration notes.
+     - the own clock report (``make own-clock``), which fails on a shift
+       of more than 10 ps, and ``make views-compare``
+   * - R25
+     - The input region judged against another run at another stage. A
+       region that costs 50 ps could pass a comparison with an unreleased
+       run's slack after detailed placement and end near -29 ps at SS, since
+       release 1.0 closed with +21.4 ps.
+     - major
+     - The region's cost is measured on one commit, with and without it,
+       after detailed placement, and it is taken only if the cost stays well
+       inside release 1.0's 21.4 ps of margin.
+     - run place-8, setup WNS and TNS of both placements
+   * - R26
+     - A spare flip-flop used by an ECO would be outside scan. With scan
+       enable tied and off the chains, it holds its function after a
+       metal-only change but cannot be loaded in shift, and mending that in
+       metal breaks the chain balance.
+     - major
+     - The spare flip-flops are scan flip-flops stitched into the balanced
+       chains, with scan enable on ``scan_en`` and only D tied, so a change
+       rewires D and Q alone.
+     - the scan shift simulation through every chain, spares included
+       (``make own-scan``), and the chain lengths of the stitching log
+   * - R27
+     - The repeat test varies only the load. Thread pools sized from the
+       machine split their work differently on another core count, and the
+       steps between placement and detailed routing can then produce
+       different content, which a canonical order before detailed routing
+       cannot repair. A GDS writer that stamps the date differs on every
+       build.
+     - major
+     - Every multithreaded step runs at a thread count fixed in the
+       makefiles. The database is written in an order fixed by its content
+       after global placement, where the order first follows thread timing,
+       and again before detailed routing. The GDS and SPEF carry no date.
+       Every hand-off view is compared, GDS included.
+     - the two-build comparison of run repeat-1 and the release run on a
+       second machine
+   * - R28
+     - What the chip must redo was not said. The chains are stitched again
+       from the new placement and hold the spare flip-flops, so the chip's
+       scan patterns from release 1.1 fail on the tester.
+     - minor
+     - The integration notes list what the chip reads again (Liberty,
+       netlist, SPEF, GDS) and what it regenerates (scan patterns).
+     - the integration notes, section Revision 2.0

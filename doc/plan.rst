@@ -1359,6 +1359,58 @@ at 0 in functional mode. A scan shift simulation runs through every chain.
 The chain lengths are reported in runs/ and the README.
 
 
+Spare cells
+-----------
+
+Spare cells let the chip team make a logic change in metal alone. They are
+placed in groups on a regular grid over the logic area, so that every
+standard cell has a group within about 30 um. The logic area is found from
+the layout: the x spans between the macros (with their 1.08 um halo) and
+the core edges give the two end channels, the two inner channels and the
+central region. Each span gets as many columns as it needs at a pitch of at
+most 26 um, evenly spread, which gives one column in each channel and nine
+in the central region (24.7 um apart). Four rows at 25.9 um cover the core
+height. The grid therefore holds 13 × 4 = 52 groups. A cell above or below
+a macro pair is farthest from a group, about 28 um, and a cell in the
+central region is at most about 18 um from one.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Connection
+   * - ``INVx1``
+     - 2
+     - input tied low, output open
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - inputs tied low, output open
+   * - ``AOI22x1``, ``OAI22x1``, ``XOR2x2``
+     - 1 each
+     - inputs tied low, output open
+   * - ``SDFHx1``
+     - 2
+     - D tied low, CLK on ``clk_core``, SE on ``scan_en``, SI and QN in a
+       scan chain
+   * - ``TIELOx1``
+     - 1
+     - drives every tied input of the group
+
+The gate of each function is the narrowest whole-drive LVT cell, the
+flavour of the functional flip-flops, and the tie cell is the library's
+tie-low cell, both found by query. A group is 6.16 um of row, 1.66 um², so
+the 52 groups add 624 cells and 86.4 um², 0.2 % of the core. The gates and
+the tie cells are dont_touch. The flip-flops are not, because a dont_touch
+flip-flop stops the tree builder. They are clock sinks like any other, and
+the chain stitching after global placement takes them into the balanced
+chains, so the chains hold 104 more flip-flops. A metal-only change that
+uses a spare flip-flop rewires D and Q alone and keeps full scan. Spares
+are placed after global placement, at their grid points, and detailed
+placement makes them legal. They are counted apart from the functional
+cells.
+
+
 Floorplan
 ---------
 
@@ -1460,7 +1512,16 @@ run on M6 over the inner macros, which block M1 to M4, and on M2, M4 and M6
 in the bands above and below the macros.
 
 Input pins sit on the north edge above the framer and output pins on the
-south edge below the streamer. Each output I/Q bit has the x position of the
+south edge below the streamer. The input stage and framer are held under the
+input pins through placement by an exclusive region. It spans the s_axis pin
+row with 6.48 um on each side and lies 10 rows below the north edge, so that
+the port buffers and the clock root keep the edge. It is only as tall as the
+606 cells need at a fill of 45 % (27 rows, 7.3 um), so they spread across
+its whole width and the middle 90 % of them covers every input pin. The
+region is removed after detailed placement, so the tree and the repairs
+after it legalize without it. The streamer is not fenced. Its cells cover
+the output pins without help, because it gathers the read data of every
+segment buffer. Each output I/Q bit has the x position of the
 input bit with the same number. The clock, reset and scan pins are on the
 north edge, with the clock pin at the centre. The pin order is kept in the
 pin-order file that is handed to the chip.

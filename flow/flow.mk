@@ -14,13 +14,16 @@ PLACED_ODB = $(flow_results)/3_place.odb
 # in route-7, so synthesis builds their functions from smaller gates.
 flow_dont_use_complex ?= AO221x*_ASAP7* AO32x*_ASAP7* OA222x*_ASAP7* OA211x*_ASAP7*
 flow_dont_use = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* $(flow_dont_use_complex)
-FLOW_CORES ?= 8
+# thread counts are fixed here: the placer's and router's results follow the count
+FLOW_CORES := 8
 
 # each stage reads its own settings, which include those of the stages before it
 orfs_at = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) \
 	WORK_HOME=$(FLOW_WORK) RESULTS_DIR=$(flow_results) LOG_DIR=$(flow_logs) \
 	REPORTS_DIR=$(flow_reports) OBJECTS_DIR=$(flow_objects) \
-	NUM_CORES=$(FLOW_CORES) VERILOG_FILES="$(FLOW_RTL)" DONT_USE_CELLS="$(flow_dont_use)"
+	NUM_CORES=$(FLOW_CORES) VERILOG_FILES="$(FLOW_RTL)" DONT_USE_CELLS="$(flow_dont_use)" \
+	INPUT_REGION=$(INPUT_REGION) OUTPUT_REGION=$(OUTPUT_REGION) \
+	PIN_REGION_MARGIN=$(PIN_REGION_MARGIN) PIN_REGION_FILL=$(PIN_REGION_FILL)
 orfs = $(call orfs_at,flow/config.mk)
 orfs_cts = $(call orfs_at,flow/cts.mk)
 orfs_route = $(call orfs_at,flow/route.mk)
@@ -33,14 +36,16 @@ flow_synth_inputs = flow/config.mk flow/synth.mk constraints/carrier_recovery_fu
 	constraints/carrier_recovery_flow.sdc $(FLOW_RTL)
 flow_floorplan_inputs = $(flow_results)/1_synth.v $(flow_results)/1_synth.sdc flow/floorplan.mk flow/outline.tcl flow/pins.tcl \
 	flow/macros.tcl flow/scan.tcl flow/pdn.tcl flow/checks.tcl
-flow_place_inputs = $(flow_results)/2_floorplan.odb flow/place.mk flow/scan_stitch.tcl flow/supplies.tcl \
-	flow/checks.tcl flow/padding.tcl
+flow_order_scripts = flow/order_write.tcl flow/order_read.tcl flow/order_summary.tcl
+flow_place_inputs = $(flow_results)/2_floorplan.odb flow/place.mk flow/pin_regions.tcl flow/global_place_post.tcl \
+	flow/spares.tcl flow/scan_stitch.tcl flow/supplies.tcl flow/checks.tcl flow/padding.tcl $(flow_order_scripts)
 flow_cts_inputs = $(PLACED_ODB) flow/cts.mk flow/clock_pre.tcl flow/clock_trunk.tcl flow/clock_post.tcl \
 	flow/scan_enable.tcl flow/padding.tcl \
 	constraints/carrier_recovery_flow.sdc constraints/carrier_recovery_func.sdc
-flow_route_inputs = $(flow_results)/4_cts.odb flow/route.mk flow/global_route_pre.tcl flow/padding.tcl
+flow_route_inputs = $(flow_results)/4_cts.odb flow/route.mk flow/global_route_pre.tcl flow/padding.tcl \
+	$(flow_order_scripts)
 flow_eco_inputs = $(flow_results)/5_2_route.odb flow/eco_extract.tcl flow/eco.tcl flow/padding.tcl
-flow_final_inputs = $(ROUTED_ODB) flow/final_pre.tcl
+flow_final_inputs = $(ROUTED_ODB) flow/final_pre.tcl scripts/gds_no_dates.py
 
 # each stage logs the md5 of the files it wrote, so two builds can be compared stage by stage
 define flow_record
@@ -64,24 +69,20 @@ $(flow_hashes)/synth: flow-always
 $(flow_hashes)/floorplan: $(flow_results)/1_synth.v flow-always
 	$(call flow_hash,$(flow_floorplan_inputs))
 
+# INPUT_REGION=0 and OUTPUT_REGION=0 place without the pin regions, to measure what they cost
+INPUT_REGION ?= 1
+OUTPUT_REGION ?= 0
+PIN_REGION_MARGIN ?= 9.72
+PIN_REGION_FILL ?= 0.45
+
 $(flow_hashes)/place: $(flow_results)/2_floorplan.odb flow-always
-	$(call flow_hash,$(flow_place_inputs))
+	$(call flow_hash,$(flow_place_inputs) <(echo INPUT_REGION=$(INPUT_REGION) OUTPUT_REGION=$(OUTPUT_REGION) PIN_REGION_MARGIN=$(PIN_REGION_MARGIN) PIN_REGION_FILL=$(PIN_REGION_FILL)))
 
 $(flow_hashes)/cts: $(PLACED_ODB) flow-always
 	$(call flow_hash,$(flow_cts_inputs))
 
-# ROUTE_FROM_DEF=1 rebuilds the global-route database from its DEF and guides ahead of detailed
-# routing. The stage databases carry an object order that follows how the multithreaded steps ran,
-# and the detailed router follows that order, so two builds with equal content could route apart
-# (runs/rebuild-1.rst); read back from the DEF, both gave one database. It changes the routing, so
-# release 1.0 is built without it, and a whole build with it stopped in the ECO stage's reroute
-# (runs/route-17.rst)
-ROUTE_FROM_DEF ?= 0
-route_from_def = $(filter 1,$(ROUTE_FROM_DEF))
-
 $(flow_hashes)/route: $(flow_results)/4_cts.odb flow-always
-	$(call flow_hash,$(flow_route_inputs) $(if $(route_from_def),flow/route_def_write.tcl flow/route_def_read.tcl flow/route_def_summary.tcl) \
-		<(echo DRT_ITERATIONS=$(DRT_ITERATIONS) ROUTE_CORES=$(ROUTE_CORES)$(if $(route_from_def), ROUTE_FROM_DEF=1)))
+	$(call flow_hash,$(flow_route_inputs) <(echo DRT_ITERATIONS=$(DRT_ITERATIONS) ROUTE_CORES=$(ROUTE_CORES)))
 
 # setup, hold, slew and capacitance repair on the routed database (flow/eco.tcl); ECO_REPAIR=0
 # keeps the routed database as it is and only places the fill
@@ -107,10 +108,18 @@ $(flow_results)/2_floorplan.odb: $(flow_hashes)/floorplan
 	$(orfs) run RUN_SCRIPT=flow/checks.tcl RUN_LOG_NAME_STEM=2_5_checks CHECK_STAGE=floorplan
 	$(call flow_record,floorplan,2_1_floorplan.odb 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb 2_floorplan.odb)
 
+# global placement leaves the tables in an order that follows thread timing, so its database is
+# put in an order fixed by its content before the spares and scan chains are added
+flow_order = $(orfs) run RUN_SCRIPT=flow/order_write.tcl RUN_LOG_NAME_STEM=$(1)_order_write ORDER_STAGE=$(1) && \
+	$(orfs) run RUN_SCRIPT=flow/order_read.tcl RUN_LOG_NAME_STEM=$(1)_order_read ORDER_STAGE=$(1)
+
 $(PLACED_ODB): $(flow_hashes)/place
-	$(orfs) do-place
+	$(orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call flow_order,3_3_place_gp)
+	$(orfs) run RUN_SCRIPT=flow/global_place_post.tcl RUN_LOG_NAME_STEM=3_3_spares
+	$(orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(orfs) run RUN_SCRIPT=flow/checks.tcl RUN_LOG_NAME_STEM=3_6_checks CHECK_STAGE=place
-	$(call flow_record,place,3_3_place_gp.odb 3_4_place_resized.odb 3_place.odb)
+	$(call flow_record,place,3_3_place_gp_unordered.odb 3_3_place_gp.def 3_3_place_gp.odb 3_4_place_resized.odb 3_place.odb)
 
 $(flow_results)/4_cts.odb: $(flow_hashes)/cts
 	$(orfs_cts) do-cts
@@ -119,15 +128,14 @@ $(flow_results)/4_cts.odb: $(flow_hashes)/cts
 # the router runs to completion (the platform's limit of 64 passes); DRT_ITERATIONS=0 stops after
 # the first pass, which is how placement changes are judged
 DRT_ITERATIONS ?= 64
-ROUTE_CORES ?= 12
+ROUTE_CORES := 12
 
 $(flow_results)/5_2_route.odb: $(flow_hashes)/route
 	$(orfs_route) do-5_1_grt
-	$(if $(route_from_def),$(orfs_route) run RUN_SCRIPT=flow/route_def_write.tcl RUN_LOG_NAME_STEM=5_1_grt_def)
-	$(if $(route_from_def),$(orfs_route) run RUN_SCRIPT=flow/route_def_read.tcl RUN_LOG_NAME_STEM=5_1_grt_read)
+	$(call flow_order,5_1_grt)
 	$(orfs_route) do-5_2_route NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS) \
 		SKIP_ANTENNA_REPAIR_POST_DRT=$(if $(filter-out 64,$(DRT_ITERATIONS)),1,0)
-	$(call flow_record,route,5_1_grt.odb route.guide 5_2_route.odb)
+	$(call flow_record,route,5_1_grt_unordered.odb 5_1_grt.def route.guide 5_1_grt.odb 5_2_route.odb)
 
 # extraction rewrites the wires, so it runs in a session of its own ahead of the ECO, which
 # also places the fill cells that the flow's own route stage would
@@ -138,7 +146,8 @@ $(ROUTED_ODB): $(flow_hashes)/eco
 
 $(FINAL_ODB) $(FINAL_GDS) &: $(flow_hashes)/final
 	$(orfs_route) do-finish do-gds
-	$(call flow_record,final,6_1_fill.odb 6_final.odb 6_final.def 6_final.v)
+	klayout -b -r scripts/gds_no_dates.py -rd gds=$(FINAL_GDS)
+	$(call flow_record,final,6_1_fill.odb 6_final.odb 6_final.def 6_final.v 6_final.gds)
 
 .PHONY: synth floorplan place cts route eco final check-floorplan
 synth: $(flow_results)/1_synth.v

@@ -1,5 +1,5 @@
 VIEWS_DIR ?= $(FLOW_WORK)/views
-VIEWS_THREADS ?= 2
+VIEWS_THREADS := 2
 VIEWS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 VIEWS_TECH_LEF ?= $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef
 views_logs = $(VIEWS_DIR)/logs
@@ -45,6 +45,8 @@ $(views_name).spef: $(views_hash)
 		VIEWS_RCX_RULES=$(VIEWS_PLATFORM)/rcx_patterns.rules \
 		openroad -no_splash -exit scripts/write_views_spef.tcl > $(views_logs)/spef.log 2>&1 \
 		|| { tail -20 $(views_logs)/spef.log; exit 1; }
+	sed -i '1,10s/^\*DATE .*/*DATE ""/' $@
+	grep -q '^\*DATE ""$$' $@
 
 $(views_spefs): $(views_name)_%.spef: $(views_name).spef
 	ln -f $< $@
@@ -136,5 +138,6 @@ views-faults: $(views_files)
 
 # the committed views follow the rebuilt ones; sign-off's rebuilt check holds them equal
 views-commit: $(views_files)
-	mkdir -p views
+	mkdir -p views/early
 	cp $(views_name).lef $(views_name).pins $(views_libs) views/
+	cp $(views_early) views/early/

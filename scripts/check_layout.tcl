@@ -133,6 +133,63 @@ set outside [pins_over $block m_axis_* $output_span]
 result "output pins" [expr {![llength $outside]}] [format "m_axis pins within x %.2f to %.2f um, over the streamer %s" \
     [um [lindex $output_span 0]] [um [lindex $output_span 1]] $outside]
 
+# spare groups: cells counted apart, and the farthest standard cell from its nearest group
+set spare_limit 30.0
+set groups [dict create]
+set spare_cells 0
+set logic {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {[$master isBlock] || $type in {CORE_SPACER CORE_WELLTAP} || [string match FILLER* [$master getName]]
+        || [string match DECAP* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    if {[regexp {^(spare_r[0-9]+c[0-9]+)_} [$inst getName] -> group]} {
+        dict lappend groups $group [list $x $y]
+        incr spare_cells
+    } else {
+        lappend logic [list $x $y]
+    }
+}
+if {![dict size $groups] || ![llength $logic]} {
+    cannot "spare distance: [dict size $groups] spare groups, [llength $logic] other cells"
+}
+set centres {}
+dict for {group points} $groups {
+    set sx 0.0
+    set sy 0.0
+    foreach point $points {
+        set sx [expr {$sx + [lindex $point 0]}]
+        set sy [expr {$sy + [lindex $point 1]}]
+    }
+    lappend centres [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+}
+set farthest 0.0
+set farthest_at {}
+foreach point $logic {
+    lassign $point x y
+    set nearest inf
+    foreach centre $centres {
+        set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+        if {$distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    if {$nearest > $farthest} {
+        set farthest $nearest
+        set farthest_at $point
+    }
+}
+puts [format "info %-18s %d functional cells (ties and buffers included), %d spare cells in %d groups" \
+    "cell count" [llength $logic] $spare_cells [dict size $groups]]
+set farthest [um $farthest]
+result "spare distance" [expr {$farthest <= $spare_limit}] [format "%.1f um from a cell at (%.2f, %.2f) um to its nearest spare group (limit %.0f um)" \
+    $farthest [um [lindex $farthest_at 0]] [um [lindex $farthest_at 1]] $spare_limit]
+
 # wire segments per layer on signal and clock nets; an M1 segment is pin access when it is no
 # longer than one row (0.27 um) and lies inside a cell that the net connects to
 proc inside_any {x y boxes} {

@@ -5,6 +5,11 @@ set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "
 set insertion_limit 350.0
 set skew_limit 80.0
 
+# the chip balances its eight copies to the arrival of release 1.0 (route-15), so the mean and
+# latest arrival at the flip-flops stay within this many ps of it
+set arrival_limit 10.0
+set release_arrival {SS {245.8 274.0} TT {200.0 224.7} FF {176.3 200.0}}
+
 # one openroad session for each corner, so that each loads its own Liberty alone
 if {![info exists ::env(CLOCK_CORNER)]} {
     set rows {}
@@ -21,6 +26,7 @@ if {![info exists ::env(CLOCK_CORNER)]} {
 
     puts [format "%-7s %6s %10s %10s %10s %8s %14s" corner flops "max ps" "mean ps" "min ps" "skew ps" "SRAM ps"]
     set misses {}
+    set shifts {}
     foreach row $rows {
         lassign $row name sinks latest mean earliest ram_early ram_late
         set skew [expr {$latest - $earliest}]
@@ -31,8 +37,18 @@ if {![info exists ::env(CLOCK_CORNER)]} {
         if {$skew > $skew_limit} {
             lappend misses "skew [format %.1f $skew] ps at $name"
         }
+        lassign [dict get $release_arrival $name] release_mean release_latest
+        lappend shifts [format "%s mean %+.1f, max %+.1f" $name [expr {$mean - $release_mean}] [expr {$latest - $release_latest}]]
+        if {abs($mean - $release_mean) > $arrival_limit} {
+            lappend misses "mean arrival [format %.1f $mean] ps at $name against release 1.0's $release_mean"
+        }
+        if {abs($latest - $release_latest) > $arrival_limit} {
+            lappend misses "latest arrival [format %.1f $latest] ps at $name against release 1.0's $release_latest"
+        }
     }
-    puts "limits: insertion delay $insertion_limit ps, skew $skew_limit ps over the flip-flops; propagated clocks, no derate"
+    puts "against release 1.0, ps: [join $shifts {; }]"
+    puts "limits: insertion delay $insertion_limit ps, skew $skew_limit ps over the flip-flops, mean and latest\
+        arrival within $arrival_limit ps of release 1.0's; propagated clocks, no derate"
     puts "the SRAM clock pins are clocked early by design and are shown apart"
     if {[llength $misses]} {
         puts "miss: [join $misses {, }]"
@@ -40,7 +56,7 @@ if {![info exists ::env(CLOCK_CORNER)]} {
             exit 1
         }
     } else {
-        puts "clock tree within both limits at SS, TT and FF"
+        puts "clock tree within every limit at SS, TT and FF"
     }
     exit 0
 }

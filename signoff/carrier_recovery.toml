@@ -31,6 +31,10 @@ committed = "views/carrier_recovery_*.lib"
 built = "$work/views/carrier_recovery_*.lib"
 
 [[rebuilt]]
+committed = "views/early/carrier_recovery_*.lib"
+built = "$work/views/early/carrier_recovery_*.lib"
+
+[[rebuilt]]
 committed = "views/carrier_recovery.pins"
 built = "$work/views/carrier_recovery.pins"
 
@@ -42,3 +46,10 @@ reason = "the scan chains are stitched by location after global placement; the R
 
 [power]
 workload = "test=workload"
+
+# the chip swaps the macro into its row by re-reading the views, so the abstract and the pin order
+# stay release 1.0's: a pin moved by one slot must fail the comparison
+[[fault]]
+name = "moved_output_pin"
+build = "sed -i 's/RECT  199\\.68 0 199\\.712 0\\.256/RECT  201.6 0 201.632 0.256/' build/flow/views/carrier_recovery.lef"
+fails = "rebuilt"
