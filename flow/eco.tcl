@@ -152,51 +152,57 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss } {
   }
   puts "eco: [dict size $changed] cells changed, $restored wires restored, $unrouted nets to route"
 
-  # the router can stop with DRT-1231 on a pin of an unchanged cell beside new ones (route-14: the
-  # SI pin of a streamer register after 554 hold buffers). The nets on that cell lose their wires too
-  # and the routing runs again, up to three times; the pin is read from this stage's log, since the
-  # error itself carries only its number
-  set attempt 0
-  while { [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-                    -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log -verbose 1} failure] } {
-    if { ![string match *DRT-1231* $failure] || [incr attempt] > 3 } {
-      error $failure
-    }
-    set log [open $::env(LOG_DIR)/5_4_eco.log]
-    set pins {}
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]] {
-      lappend pins $pin
-    }
-    close $log
-    set cleared 0
-    foreach pin [lsort -unique $pins] {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if { $inst eq "NULL" } {
-        error "eco: DRT-1231 on $pin, whose cell is not in the database"
+  # the incremental reroute can stop with DRT-1231 on a pin of an unchanged cell beside new ones
+  # (route-14, route-17), or end with violations after its last pass; removing the wires of the
+  # cell named in the error and routing again left 3 violations in route-17. The fallback removes
+  # every signal wire, routes the block globally again and routes it in detail from those guides,
+  # as the route stage does: the router then computes every pin's access with no old wire in place
+  proc eco_detailed_route {} {
+    set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+    file delete $report
+    if { [catch {detailed_route -output_drc $report \
+                   -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log -verbose 1} failure] } {
+      if { ![string match *DRT-1231* $failure] } {
+        error $failure
       }
-      foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
-          odb::dbWire_destroy [$net getWire]
-          incr cleared
-        }
-      }
+      puts "eco: detailed routing stopped: $failure"
+      return -1
     }
-    if { !$cleared } {
-      error "eco: DRT-1231 again with no routed net left on the cells named in the log"
+    # the router ends without an error when it gives up, so its report decides
+    if { ![file exists $report] } {
+      error "eco: the router wrote no report ($report)"
     }
-    puts "eco: DRT-1231, attempt $attempt: wires of $cleared nets on [llength [lsort -unique $pins]] cells removed, routing again"
+    set stream [open $report]
+    set left [regexp -all -line {^violation type} [read $stream]]
+    close $stream
+    return $left
   }
 
-  # the router ends without an error when it gives up, so its report decides: route-14's retry
-  # stopped at 76 violations after 64 passes
-  set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-  if { ![file exists $report] } {
-    error "eco: the router wrote no report ($report)"
+  set left [eco_detailed_route]
+  if { $left != 0 } {
+    set removed 0
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+      }
+    }
+    puts "eco: incremental reroute [expr {$left < 0 ? {stopped with DRT-1231} : "left $left violations"}];\
+ wires of $removed nets removed, global and detailed routing of the whole block again"
+    source flow/global_route_pre.tcl
+    global_route -congestion_iterations 30 -verbose
+    set left [eco_detailed_route]
+    # as in the route stage, antenna repair and a reroute, up to three rounds
+    set round 0
+    while { $left == 0 && [incr round] <= 3 && [check_antennas] } {
+      repair_antennas
+      set left [eco_detailed_route]
+    }
+    if { $left < 0 } {
+      error "eco: DRT-1231 in the full reroute too"
+    }
   }
-  set stream [open $report]
-  set left [regexp -all -line {^violation type} [read $stream]]
-  close $stream
+  set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
   if { $left } {
     error "eco: detailed routing left $left violations ($report)"
   }

@@ -73,7 +73,7 @@ $(flow_hashes)/floorplan: $(flow_results)/1_synth.v flow-always
 INPUT_REGION ?= 1
 OUTPUT_REGION ?= 0
 PIN_REGION_MARGIN ?= 9.72
-PIN_REGION_FILL ?= 0.45
+PIN_REGION_FILL ?= 0.60
 
 $(flow_hashes)/place: $(flow_results)/2_floorplan.odb flow-always
 	$(call flow_hash,$(flow_place_inputs) <(echo INPUT_REGION=$(INPUT_REGION) OUTPUT_REGION=$(OUTPUT_REGION) PIN_REGION_MARGIN=$(PIN_REGION_MARGIN) PIN_REGION_FILL=$(PIN_REGION_FILL)))

@@ -10,7 +10,7 @@ export PRE_GLOBAL_PLACE_TCL = flow/pin_regions.tcl
 export INPUT_REGION ?= 1
 export OUTPUT_REGION ?= 0
 export PIN_REGION_MARGIN ?= 9.72
-export PIN_REGION_FILL ?= 0.45
+export PIN_REGION_FILL ?= 0.60
 export PIN_REGION_GAP_ROWS = 10
 
 # spare groups at most about 30 um from any cell: a grid pitch of 26 um leaves about 18 um to the
