@@ -1514,14 +1514,18 @@ in the bands above and below the macros.
 Input pins sit on the north edge above the framer and output pins on the
 south edge below the streamer. The input stage and framer are held under the
 input pins through placement by an exclusive region. It spans the s_axis pin
-row with 6.48 um on each side and lies 10 rows below the north edge, so that
-the port buffers and the clock root keep the edge. It is only as tall as the
-606 cells need at a fill of 45 % (27 rows, 7.3 um), so they spread across
-its whole width and the middle 90 % of them covers every input pin. The
+row with 9.72 um on each side (140.0 to 215.2 um) and lies 10 rows below the
+north edge, so that the port buffers and the clock root keep the edge. It is
+only as tall as the 606 cells need at a fill of 60 % (19 rows, 5.1 um), so
+they spread across its whole width and the middle 90 % of them covers every
+input pin: at a fill of 45 % (25 rows) they gathered under the middle of the
+row and the east-most pin fell outside (run place-8). The
 region is removed after detailed placement, so the tree and the repairs
-after it legalize without it. The streamer is not fenced. Its cells cover
-the output pins without help, because it gathers the read data of every
-segment buffer. Each output I/Q bit has the x position of the
+after it legalize without it. The streamer is not fenced. Its cells
+covered the output pins without help in release 1.0 (route-15), since it
+gathers the read data of every segment buffer; with revision 2.0's
+placement three m_axis pins at the east end of the row lie outside the
+middle 90 % of them (run place-8). Each output I/Q bit has the x position of the
 input bit with the same number. The clock, reset and scan pins are on the
 north edge, with the clock pin at the centre. The pin order is kept in the
 pin-order file that is handed to the chip.

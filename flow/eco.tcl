@@ -152,15 +152,16 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss } {
   }
   puts "eco: [dict size $changed] cells changed, $restored wires restored, $unrouted nets to route"
 
-  # the incremental reroute can stop with DRT-1231 on a pin of an unchanged cell beside new ones
-  # (route-14, route-17), or end with violations after its last pass; removing the wires of the
-  # cell named in the error and routing again left 3 violations in route-17. The fallback removes
-  # every signal wire, routes the block globally again and routes it in detail from those guides,
-  # as the route stage does: the router then computes every pin's access with no old wire in place
+  # the incremental reroute stopped with DRT-1231 on a pin of an unchanged cell beside new ones
+  # in route-14, route-17 and route-18 (u_trk0.rdata[38]$_DFF_P_/D, 20 cells changed), and removing
+  # the wires of the cell named in the error left 3 violations in route-17. So every signal wire is
+  # removed, the block is routed globally again and then in detail from those guides, as the
+  # route stage does: the router computes every pin's access with no old wire in place. Both the
+  # passes are capped at 20 (the route stage ends at 0 after 6 or 7)
   proc eco_detailed_route {} {
     set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
     file delete $report
-    if { [catch {detailed_route -output_drc $report \
+    if { [catch {detailed_route -output_drc $report -droute_end_iter 20 \
                    -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log -verbose 1} failure] } {
       if { ![string match *DRT-1231* $failure] } {
         error $failure
@@ -178,7 +179,7 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss } {
     return $left
   }
 
-  set left [eco_detailed_route]
+  set left -1
   if { $left != 0 } {
     set removed 0
     foreach net [$block getNets] {
@@ -187,8 +188,7 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss } {
         incr removed
       }
     }
-    puts "eco: incremental reroute [expr {$left < 0 ? {stopped with DRT-1231} : "left $left violations"}];\
- wires of $removed nets removed, global and detailed routing of the whole block again"
+    puts "eco: wires of $removed nets removed, global and detailed routing of the whole block again"
     source flow/global_route_pre.tcl
     global_route -congestion_iterations 30 -verbose
     set left [eco_detailed_route]
@@ -202,7 +202,32 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss } {
       error "eco: DRT-1231 in the full reroute too"
     }
   }
+  # route-18's full reroute ended at 3 V5 cut-spacing violations, each on a net of a new repair
+  # buffer, that 64 passes did not clear: the nets named in the report lose their wires and are
+  # routed again from their guides, up to three times
   set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  set round 0
+  while { $left > 0 && [incr round] <= 3 } {
+    set stream [open $report]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
+    close $stream
+    set cleared 0
+    foreach name $names {
+      set net [$block findNet [string range $name 4 end]]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    if { !$cleared } {
+      break
+    }
+    puts "eco: $left violations left; wires of $cleared nets named in the report removed, routing again (round $round)"
+    set left [eco_detailed_route]
+    if { $left < 0 } {
+      error "eco: DRT-1231 in the reroute of the nets with violations"
+    }
+  }
   if { $left } {
     error "eco: detailed routing left $left violations ($report)"
   }
