@@ -283,7 +283,7 @@ review of revision 2.0.
        a boundary arc.
      - major
      - ``make views`` also writes an early view for each corner
-       (``views/eco1/early/``), the late view with each output's
+       (``views/release-1.1/early/``), the late view with each output's
        clock-to-output moved to the earliest arrival, for the chip's hold
        check. The model agreement holds the early arcs within 5 ps too.
      - views check at SS, TT and FF, and ``make views-faults``, where an
@@ -301,7 +301,8 @@ review of revision 2.0.
        Every boundary arc is compared with release 1.1's Liberty, and the
        differences are listed in the integration notes.
      - the own clock report (``make own-clock``), which fails on a shift
-       of more than 10 ps, and ``make views-compare``
+       of more than 10 ps, and ``make views-compare``; open: not yet run on a
+       final layout of revision 2.0 (route-18 stopped in the ECO stage)
    * - R25
      - The input region judged against another run at another stage. A
        region that costs 50 ps could pass a comparison with an unreleased
@@ -311,7 +312,9 @@ review of revision 2.0.
      - The region's cost is measured on one commit, with and without it,
        after detailed placement, and it is taken only if the cost stays well
        inside release 1.0's 21.4 ps of margin.
-     - run place-8, setup WNS and TNS of both placements
+     - run place-8: both fills on commit 0d42799 (+34.5 and +48.4 ps
+       functional at SS, no cost); open: the placement without the region
+       on the same commit has not been run
    * - R26
      - A spare flip-flop used by an ECO would be outside scan. With scan
        enable tied and off the chains, it holds its function after a
@@ -323,6 +326,8 @@ review of revision 2.0.
        rewires D and Q alone.
      - the scan shift simulation through every chain, spares included
        (``make own-scan``), and the chain lengths of the stitching log
+       (route-18: 2,115 or 2,116 flip-flops a chain); open: the shift
+       simulation needs a final netlist of revision 2.0
    * - R27
      - The repeat test varies only the load. Thread pools sized from the
        machine split their work differently on another core count, and the
@@ -337,7 +342,8 @@ review of revision 2.0.
        and again before detailed routing. The GDS and SPEF carry no date.
        Every hand-off view is compared, GDS included.
      - the two-build comparison of run repeat-1 and the release run on a
-       second machine
+       second machine; open: not run. So far place-8x3 (beside another
+       8-thread job) and route-18 (alone) gave the same placement files
    * - R28
      - What the chip must redo was not said. The chains are stitched again
        from the new placement and hold the spare flip-flops, so the chip's
@@ -345,4 +351,5 @@ review of revision 2.0.
      - minor
      - The integration notes list what the chip reads again (Liberty,
        netlist, SPEF, GDS) and what it regenerates (scan patterns).
-     - the integration notes, section Revision 2.0
+     - the integration notes, section Revision 2.0; open: not written
+       until revision 2.0 has a released layout

@@ -81,7 +81,7 @@ for each corner under ``early/``. It is the late view with each output's
 clock-to-output tables moved to the earliest arrival, and the chip reads it
 as the minimum library of the corner (in OpenSTA, ``read_liberty -min``) so
 that its hold checks on the macro's outputs are not optimistic. The early
-views of release 1.1 are committed under ``views/eco1/early/``; release 1.0
+views of release 1.1 are committed under ``views/release-1.1/early/``; release 1.0
 was released without them. The models carry no derate and no clock
 uncertainty, and the chip applies its own.
 
@@ -475,9 +475,10 @@ route-15's final database and adds 42 cells in filler sites. No pin, no
 release 1.0 cell, the clock tree and the scan chains are unchanged, so the
 chip arrays it exactly as release 1.0: the LEF and the pin-order file are
 release 1.0's (``views/``), and sign-off holds the ECO's rebuilt ones equal
-to them. Its Liberty views, late and early, are in ``views/eco1/`` and
-``views/eco1/early/``, and ``make eco1-views`` writes the whole set into
-``build/eco1/layout/views/``. Setup at SS is +18.5 ps against release
+to them. Its Liberty views, late and early, are in ``views/release-1.1/`` and
+``views/release-1.1/early/``. Commit 57442f7 is the last that builds it
+(``make eco1-views`` there writes the whole set into
+``build/eco1/layout/views/``); main builds revision 2.0. Setup at SS is +18.5 ps against release
 1.0's +21.4 ps, hold and the clock figures are release 1.0's, and workload
 power is 73.84 mW (run record *eco-1*). One ``make signoff`` from an empty
 build folder built both releases, read SIGNOFF PASS for each and rebuilt
@@ -553,3 +554,19 @@ utilization, the clock report, the wrapper margin and the scan shift
 simulation pass. The layout check fails on seven ``s_axis_tuser`` pins that
 lie west of the cells of the input stage and framer. It holds the placement
 of those units under their pins, and the pin order itself passes its check.
+
+
+Revision 2.0
+------------
+
+Revision 2.0 is the block's next implementation: FREQ in the RTL, release
+1.0's footprint, pins and LEF, the input stage and framer under the input
+pins, and 52 groups of spare cells. It has no released layout yet (run
+record *route-18*: the build stopped in the ECO stage), so release 1.1
+remains the one to integrate. When it is released, the chip swaps it into
+its row by re-reading its Liberty views, netlist, SPEF and GDS, and
+regenerates its scan patterns, since the chains are stitched again from the
+new placement and hold the 104 spare flip-flops. The clock arrival, the
+boundary-arc comparison with release 1.1's Liberty and the use of the
+spares in a metal-only change will be given here with the released layout.
+

@@ -446,3 +446,23 @@ the clock tree.
      - ECO reroute 3 violations; no layout
      - 43,782 (414.72 x 105.57)
      - route-17.rst
+   * - place-8x, place-8x3
+     - 0d42799 clones, side by side; place-8x3 with ``PIN_REGION_FILL=0.60``
+     - detailed placement (8 threads): input-stage region at 45 % and 60 %
+     - +34.5 / +48.4 (func at SS); flow report -197.3 / -183.8
+     - 0 / 0 (func); -588,705 / -207,516 (flow report)
+     - not judged
+     - not routed
+     - not run
+     - 43,782 (414.72 x 105.57)
+     - place-8.rst
+   * - route-18
+     - 166cbce clone, empty build folder, alone
+     - ``make signoff``: routed to 0 after 7 passes, stopped in the ECO stage (DRT-1231, then 3 V5 violations after a whole reroute); second try with 7c961c2's ECO stage not finished
+     - +35.25 before the ECO, flow's reading
+     - 0
+     - +10.78 at FF before the ECO, flow's reading
+     - 0
+     - ECO reroute 3 violations; no layout
+     - 43,782 (414.72 x 105.57)
+     - route-18.rst
