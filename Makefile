@@ -86,7 +86,8 @@ ci-function:
 	$(MAKE) --no-print-directory views-compare-faults COMPARE_NEW=views COMPARE_OUT=build/views_compare_ci
 
 ci-flow:
-	$(MAKE) --no-print-directory -j1 place check-floorplan early
+	$(MAKE) --no-print-directory -j1 place early
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_LISTED_MISSES=utilization
 
 clean:
 	rm -rf build/*

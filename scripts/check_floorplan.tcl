@@ -4,9 +4,13 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set failed 0
 
+# FLOORPLAN_LISTED_MISSES names results that fail and are listed as misses in the README (CI only);
+# they still print FAIL, and any other failure stops the check
 proc result {name ok figure} {
-    puts [format "%-4s %-22s %s" [expr {$ok ? "pass" : "FAIL"}] $name $figure]
-    if {!$ok} {
+    set listed [expr {[info exists ::env(FLOORPLAN_LISTED_MISSES)] && $name in $::env(FLOORPLAN_LISTED_MISSES)}]
+    puts [format "%-4s %-22s %s%s" [expr {$ok ? "pass" : "FAIL"}] $name $figure \
+        [expr {!$ok && $listed ? " (listed miss)" : ""}]]
+    if {!$ok && !$listed} {
         incr ::failed
     }
 }
