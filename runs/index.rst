@@ -458,7 +458,7 @@ the clock tree.
      - place-8.rst
    * - route-18
      - 166cbce clone, empty build folder, alone
-     - ``make signoff``: routed to 0 after 7 passes, stopped in the ECO stage (DRT-1231, then 3 V5 violations after a whole reroute); second try with 7c961c2's ECO stage not finished
+     - ``make signoff``: routed to 0 after 7 passes, stopped in the ECO stage (DRT-1231, then 3 V5 violations after a whole reroute); second try with 7c961c2's ECO stage reached 0 violations, stopped at the session's end
      - +35.25 before the ECO, flow's reading
      - 0
      - +10.78 at FF before the ECO, flow's reading

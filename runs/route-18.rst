@@ -43,7 +43,13 @@ all three ``Lef58CutSpacingTable`` on V5 on two nets of repair buffers
 and no layout, views or sign-off came of this try.
 
 The second try, from the same routed database with the ECO stage of commit
-7c961c2, goes straight to the whole reroute (at most 20 passes) and then
-reroutes the nets that the router's report names, up to three times. It
-was started at the end of the session and its result is not in this
-record.
+7c961c2, went straight to the whole reroute (at most 20 passes): 18,224 /
+1,625 / 672 / 8 / 6 / 6 / 0 violations after 7 passes. The session ended
+during the stage's steps after routing (antenna check, fill), so the run was
+stopped by hand there; no layout, views or sign-off came of it, and the
+rerun of the named nets was not needed.
+
+At the start of the floorplan the cell area of revision 2.0's RTL in release
+1.0's frozen outline gives a utilization of 54.58 %, against the
+specification's 54 % and the floorplan check's tolerance of 0.5 points, so
+that check fails (place-8's clones and CI); CI lists it as a miss.

@@ -53,12 +53,17 @@ Revision 2.0, open:
 
 - ECO stage: route-18 routed to 0 violations, and its ECO stage met
   DRT-1231 on an untouched pin, then 3 V5 cut-spacing violations after a
-  whole reroute (166cbce). Commit 7c961c2 reroutes the named nets after
-  the whole reroute; its run had not finished when this README was written.
+  whole reroute (166cbce).
 - Clock arrival against release 1.0 (within 10 ps), the boundary-arc
   comparison with release 1.1's Liberty, the two-build repeat comparison,
   views, `--record`, `--release`, `make signoff` wall time and the
   integration notes for revision 2.0: not run yet.
+- ECO stage, second try (7c961c2): the whole reroute reached 0 violations
+  after 7 passes; the run was stopped at the session's end before the
+  stage finished (runs/route-18.rst).
+- Start utilization: revision 2.0's RTL in release 1.0's frozen outline
+  gives 54.58 % against 54 +/- 0.5 %; the floorplan check fails on it, and
+  CI lists it as a miss (FLOORPLAN_LISTED_MISSES).
 - Output pins: three m_axis pins outside the streamer's span at placement
   (place-8x3). The own layout rule stays pending until a final layout
   passes it.
