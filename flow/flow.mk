@@ -168,5 +168,15 @@ stage-hashes:
 route-summary: $(flow_results)/5_2_route.odb
 	python3 scripts/drc_summary.py $(flow_reports)/5_route_drc.rpt
 
+# the placed layout judged as the placement records judge it: the own layout check's pin spans (its
+# status is printed, since pins outside a span are a result here) and setup in the functional mode
+# at SS with scan_en held low
+.PHONY: place-report
+place-report: $(PLACED_ODB)
+	@mkdir -p $(flow_logs)
+	CHECK_ODB=$(PLACED_ODB) openroad -no_splash -exit scripts/check_layout.tcl > $(flow_logs)/place_layout.log 2>&1; \
+		echo "place-report: layout check status $$?"; grep -v '^\[' $(flow_logs)/place_layout.log | tail -40
+	SLACK_ODB=$(abspath $(PLACED_ODB)) $(orfs) run RUN_SCRIPT=scripts/place_slack.tcl RUN_LOG_NAME_STEM=place_slack
+
 check-floorplan: $(PLACED_ODB)
 	$(orfs) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
