@@ -1,6 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
-load_design 5_2_route.odb 5_1_grt.sdc
+# two rounds: the first repairs the routed database and routes the whole block again; the second
+# repairs what that new routing left, on its own extraction, and routes only the nets it changed
+set round $::env(ECO_ROUND)
+load_design $::env(ECO_INPUT) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
 proc report_slack {label} {
@@ -23,11 +26,12 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# parasitics of the routed database, written by eco_extract.tcl in a session of its own
+# parasitics of the routed database, written by eco_extract.tcl or the first round in a session
+# of its own
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 }
-report_slack before
+report_slack "round $round before"
 
 # a hold miss is repaired to this margin in ps. The flow's reading equals sign-off's (route-13: FF
 # hold +3.383 ps in both), but the stage's own rerouting moves it: in route-13 the repair of slew
@@ -62,6 +66,11 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss } {
     set copy [odb::dbWire_create $block]
     $copy append $wire
     dict set saved [$net getName] [list $copy [net_pins $net]]
+  }
+
+  # the first round placed fill, which the second takes out ahead of legalization
+  if { $round == 2 } {
+    remove_fillers
   }
 
   global_route -start_incremental
@@ -111,8 +120,38 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss } {
     }
   }
 
+  # in the second round the cells next to a changed one (within 1.08 um, four sites or so, and one
+  # row) are routed again too: route-14, route-17 and route-18 met DRT-1231 on pins of unchanged
+  # cells beside new ones in an incremental reroute
+  set rerouted $changed
+  if { $round == 2 } {
+    set reach [ord::microns_to_dbu 1.08]
+    set boxes {}
+    dict for {name inst} $changed {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    set neighbours 0
+    foreach inst [$block getInsts] {
+      if { [dict exists $rerouted [$inst getName]] || [[$inst getMaster] isBlock] } {
+        continue
+      }
+      set box [$inst getBBox]
+      foreach near $boxes {
+        lassign $near x0 y0 x1 y1
+        if { [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1 } {
+          dict set rerouted [$inst getName] $inst
+          incr neighbours
+          break
+        }
+      }
+    }
+    puts "eco: $neighbours cells beside the changed ones have their nets routed again"
+  }
+
   # nets on changed cells are routed again
-  dict for {name inst} $changed {
+  dict for {name inst} $rerouted {
     foreach term [$inst getITerms] {
       set net [$term getNet]
       if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
@@ -130,7 +169,7 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss } {
     set keep [expr {$net ne "NULL" && [$net getWire] eq "NULL" && [net_pins $net] eq $pins}]
     if { $keep } {
       foreach term [$net getITerms] {
-        if { [dict exists $changed [[$term getInst] getName]] } {
+        if { [dict exists $rerouted [[$term getInst] getName]] } {
           set keep 0
           break
         }
@@ -159,7 +198,8 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss } {
   # route stage does: the router computes every pin's access with no old wire in place. Both the
   # passes are capped at 20 (the route stage ends at 0 after 6 or 7)
   proc eco_detailed_route {} {
-    set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+    set ::eco_failure ""
+    set report $::env(REPORTS_DIR)/$::env(ECO_REPORT)
     file delete $report
     if { [catch {detailed_route -output_drc $report -droute_end_iter 20 \
                    -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log -verbose 1} failure] } {
@@ -167,6 +207,7 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss } {
         error $failure
       }
       puts "eco: detailed routing stopped: $failure"
+      set ::eco_failure $failure
       return -1
     }
     # the router ends without an error when it gives up, so its report decides
@@ -180,7 +221,46 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss } {
   }
 
   set left -1
-  if { $left != 0 } {
+  if { $round == 2 } {
+    # the nets of changed cells and their neighbours only; on DRT-1231 the named pin's cell and
+    # its neighbours lose their nets' wires too, and the router runs again, up to three times
+    set left [eco_detailed_route]
+    set tries 0
+    while { $left < 0 && [incr tries] <= 3 } {
+      if { ![regexp {Pin (\S+) does not have access point} $::eco_failure -> pin] } {
+        error "eco: unparsed router failure: $::eco_failure"
+      }
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if { $inst eq "NULL" } {
+        error "eco: no cell for the pin $pin"
+      }
+      set box [$inst getBBox]
+      set cleared 0
+      foreach other [$block getInsts] {
+        set near [$other getBBox]
+        if { [$near xMax] > [$box xMin] - $reach && [$near xMin] < [$box xMax] + $reach \
+             && [$near yMax] > [$box yMin] - $reach && [$near yMin] < [$box yMax] + $reach } {
+          foreach term [$other getITerms] {
+            set net [$term getNet]
+            if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+              odb::dbWire_destroy [$net getWire]
+              incr cleared
+            }
+          }
+        }
+      }
+      puts "eco: DRT-1231 on $pin; wires of $cleared nets around it removed, routing again (try $tries)"
+      set left [eco_detailed_route]
+    }
+    if { $left < 0 } {
+      error "eco: DRT-1231 after three tries"
+    }
+    set round_antenna 0
+    while { $left == 0 && [incr round_antenna] <= 3 && [check_antennas] } {
+      repair_antennas
+      set left [eco_detailed_route]
+    }
+  } else {
     set removed 0
     foreach net [$block getNets] {
       if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
@@ -193,8 +273,8 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss } {
     global_route -congestion_iterations 30 -verbose
     set left [eco_detailed_route]
     # as in the route stage, antenna repair and a reroute, up to three rounds
-    set round 0
-    while { $left == 0 && [incr round] <= 3 && [check_antennas] } {
+    set antenna_round 0
+    while { $left == 0 && [incr antenna_round] <= 3 && [check_antennas] } {
       repair_antennas
       set left [eco_detailed_route]
     }
@@ -205,9 +285,9 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss } {
   # route-18's full reroute ended at 3 V5 cut-spacing violations, each on a net of a new repair
   # buffer, that 64 passes did not clear: the nets named in the report lose their wires and are
   # routed again from their guides, up to three times
-  set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-  set round 0
-  while { $left > 0 && [incr round] <= 3 } {
+  set report $::env(REPORTS_DIR)/$::env(ECO_REPORT)
+  set pass 0
+  while { $left > 0 && [incr pass] <= 3 } {
     set stream [open $report]
     set names [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
     close $stream
@@ -222,7 +302,7 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss } {
     if { !$cleared } {
       break
     }
-    puts "eco: $left violations left; wires of $cleared nets named in the report removed, routing again (round $round)"
+    puts "eco: $left violations left; wires of $cleared nets named in the report removed, routing again (pass $pass)"
     set left [eco_detailed_route]
     if { $left < 0 } {
       error "eco: DRT-1231 in the reroute of the nets with violations"
@@ -239,18 +319,17 @@ global_connect
 if { ![design_is_routed] } {
   error "eco: design has unrouted nets"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
 
 # extraction rewrites every wire (odb::orderWires), which the detailed router then reads on the
 # wrong layers and which loses the patch metal, so it comes after the database is written
-if { $repair && ($setup_miss || $hold_miss || $electrical_miss) } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-  file delete $::env(DESIGN_NAME).totCap
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
-  }
-  report_slack after
+# the next round reads this extraction, so it is written whether or not this round changed anything
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF_OUT)
+file delete $::env(DESIGN_NAME).totCap
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF_OUT)
 }
+report_slack "round $round after"

@@ -21,7 +21,7 @@ proc cannot {what} {
 }
 
 proc um {value} {
-    ord::dbu_to_microns $value
+    expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
 proc percent {part whole} {
