@@ -1,7 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
-# two rounds: the first repairs the routed database and routes the whole block again; the second
-# repairs what that new routing left, on its own extraction, and routes only the nets it changed
+# up to three rounds: the first repairs the routed database and routes the whole block again; the
+# second and third repair what the routing before them left, on its extraction, and route only the
+# nets that they changed
 set round $::env(ECO_ROUND)
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -39,7 +40,10 @@ report_slack "round $round before"
 # (route-14) put 554 hold buffers into the routed layout, which the router could not clear
 set hold_margin 5
 
-set setup_miss [expr {[sta::worst_slack -max] < 0}]
+# after the first round, setup is repaired to 5 ps: route-19's second round took one path at SS from
+# +24.7 to -3.8 ps when it rerouted the nets around its slew repairs
+set setup_margin [expr {$round == 1 ? 0 : 5}]
+set setup_miss [expr {[sta::worst_slack -max] < $setup_margin}]
 set hold_miss [expr {[sta::worst_slack -min] < $hold_margin}]
 set electrical_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 set repair [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)}]
@@ -69,7 +73,7 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss } {
   }
 
   # the first round placed fill, which the second takes out ahead of legalization
-  if { $round == 2 } {
+  if { $round > 1 } {
     remove_fillers
   }
 
@@ -83,7 +87,7 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss } {
   }
   if { $setup_miss } {
     # sizing only, since rebuffering needs global routes that a routed database no longer has
-    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffering -skip_gate_cloning \
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \
       -skip_buffer_removal
   }
   if { $hold_miss } {
@@ -124,7 +128,7 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss } {
   # row) are routed again too: route-14, route-17 and route-18 met DRT-1231 on pins of unchanged
   # cells beside new ones in an incremental reroute
   set rerouted $changed
-  if { $round == 2 } {
+  if { $round > 1 } {
     set reach [ord::microns_to_dbu 1.08]
     set boxes {}
     dict for {name inst} $changed {
@@ -221,7 +225,7 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss } {
   }
 
   set left -1
-  if { $round == 2 } {
+  if { $round > 1 } {
     # the nets of changed cells and their neighbours only; on DRT-1231 the named pin's cell and
     # its neighbours lose their nets' wires too, and the router runs again, up to three times
     set left [eco_detailed_route]

@@ -139,16 +139,18 @@ $(flow_results)/5_2_route.odb: $(flow_hashes)/route
 
 # extraction rewrites the wires, so it runs in a session of its own ahead of the ECO, which
 # also places the fill cells that the flow's own route stage would. The first round repairs and
-# routes the whole block again; the second repairs what that routing left (route-19: 32 slew
-# violators at SS after the first round) and routes only the nets it changed
+# routes the whole block again; the second and third repair what the routing before them left
+# (route-19: 32 slew violators at SS after the first round, setup -3.8 ps after the second) and
+# route only the nets that they changed. A round with nothing to repair writes its input again
 eco_round = $(orfs_route) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=$(1) ECO_REPAIR=$(ECO_REPAIR) \
 	ECO_ROUND=$(2) ECO_INPUT=$(3) ECO_SPEF=$(4) ECO_OUTPUT=$(5) ECO_SPEF_OUT=$(6) ECO_REPORT=$(1)_drc.rpt
 
 $(ROUTED_ODB): $(flow_hashes)/eco
 	$(orfs_route) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(call eco_round,5_4_eco,1,5_2_route.odb,5_4_eco_before.spef,5_4_eco_1.odb,5_4_eco_1.spef)
-	$(call eco_round,5_5_eco,2,5_4_eco_1.odb,5_4_eco_1.spef,5_route.odb,5_5_eco_after.spef)
-	$(call flow_record,eco,5_4_eco_1.odb 5_route.odb)
+	$(call eco_round,5_5_eco,2,5_4_eco_1.odb,5_4_eco_1.spef,5_5_eco_2.odb,5_5_eco_2.spef)
+	$(call eco_round,5_6_eco,3,5_5_eco_2.odb,5_5_eco_2.spef,5_route.odb,5_6_eco_after.spef)
+	$(call flow_record,eco,5_4_eco_1.odb 5_5_eco_2.odb 5_route.odb)
 
 $(FINAL_ODB) $(FINAL_GDS) &: $(flow_hashes)/final
 	$(orfs_route) do-finish do-gds
