@@ -301,8 +301,10 @@ review of revision 2.0.
        Every boundary arc is compared with release 1.1's Liberty, and the
        differences are listed in the integration notes.
      - the own clock report (``make own-clock``), which fails on a shift
-       of more than 10 ps, and ``make views-compare``; open: not yet run on a
-       final layout of revision 2.0 (route-18 stopped in the ECO stage)
+       of more than 10 ps, and ``make views-compare``. Route-19's final
+       layout fails it: mean +14.6, +13.8 and +13.5 ps at SS, TT and FF
+       (latest +5.6 to +8.1 ps); open: a faster trunk, and the arc
+       comparison on a layout that passes
    * - R25
      - The input region judged against another run at another stage. A
        region that costs 50 ps could pass a comparison with an unreleased
@@ -313,8 +315,8 @@ review of revision 2.0.
        after detailed placement, and it is taken only if the cost stays well
        inside release 1.0's 21.4 ps of margin.
      - run place-8: both fills on commit 0d42799 (+34.5 and +48.4 ps
-       functional at SS, no cost); open: the placement without the region
-       on the same commit has not been run
+       functional at SS), and on one flow with and without the region
+       (route-19's placement +48.4 ps, place-8v +10.6 ps): no cost
    * - R26
      - A spare flip-flop used by an ECO would be outside scan. With scan
        enable tied and off the chains, it holds its function after a
@@ -326,8 +328,9 @@ review of revision 2.0.
        rewires D and Q alone.
      - the scan shift simulation through every chain, spares included
        (``make own-scan``), and the chain lengths of the stitching log
-       (route-18: 2,115 or 2,116 flip-flops a chain); open: the shift
-       simulation needs a final netlist of revision 2.0
+       (route-18, route-19: 2,115 or 2,116 flip-flops a chain, 16,925 in
+       all, every link traced on route-19's final netlist); open: the shift
+       simulation on that netlist was stopped before it ended
    * - R27
      - The repeat test varies only the load. Thread pools sized from the
        machine split their work differently on another core count, and the
@@ -342,8 +345,10 @@ review of revision 2.0.
        and again before detailed routing. The GDS and SPEF carry no date.
        Every hand-off view is compared, GDS included.
      - the two-build comparison of run repeat-1 and the release run on a
-       second machine; open: not run. So far place-8x3 (beside another
-       8-thread job) and route-18 (alone) gave the same placement files
+       second machine. Place-8x3 (beside another 8-thread job) and route-18
+       (alone) gave the same placement files, and route-19, on a new
+       machine, route-18's files through detailed routing; open: the final
+       files of two builds
    * - R28
      - What the chip must redo was not said. The chains are stitched again
        from the new placement and hold the spare flip-flops, so the chip's

@@ -562,11 +562,55 @@ Revision 2.0
 Revision 2.0 is the block's next implementation: FREQ in the RTL, release
 1.0's footprint, pins and LEF, the input stage and framer under the input
 pins, and 52 groups of spare cells. It has no released layout yet (run
-record *route-18*: the build stopped in the ECO stage), so release 1.1
+record *route-19*: its final layout fails sign-off on slew, and its clock
+arrival misses release 1.0's), so release 1.1
 remains the one to integrate. When it is released, the chip swaps it into
 its row by re-reading its Liberty views, netlist, SPEF and GDS, and
 regenerates its scan patterns, since the chains are stitched again from the
-new placement and hold the 104 spare flip-flops. The clock arrival, the
-boundary-arc comparison with release 1.1's Liberty and the use of the
-spares in a metal-only change will be given here with the released layout.
+new placement and hold the 104 spare flip-flops. Its LEF and pin order are
+release 1.0's: run route-19's rebuilt LEF and pin order equal the committed
+files byte for byte, so the chip's floorplan and row do not change.
+
+The clock arrival of revision 2.0 is not yet release 1.0's. On route-19's
+final layout the mean arrival at the flip-flops is 260.4, 213.8 and
+189.8 ps at SS, TT and FF, 14.6, 13.8 and 13.5 ps later than release 1.0's,
+and the latest 279.6, 231.7 and 208.1 ps (skew 47.7, 42.6 and 41.5 ps). A
+chip balanced to release 1.0's arrival would lose about 14 ps on every
+output path and gain it on input hold. The release keeps the mean within
+10 ps of release 1.0's; the boundary-arc comparison with release 1.1's
+Liberty will be given here with the released layout.
+
+Spare cells and metal-only changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 2.0 holds 52 groups of spare cells on a grid of 13 columns and 4
+rows over the logic area (the plan, section Spare cells). Each group is
+named ``spare_r<row>c<column>``, rows 0 to 3 from south to north and
+columns 00 to 12 from west to east, and its cells carry the group's name
+with a suffix: ``_tie`` (``TIELOx1``), ``_inv_0`` and ``_inv_1``,
+``_nand2_0`` and ``_1``, ``_nor2_0`` and ``_1``, ``_aoi22_0``, ``_oai22_0``,
+``_xor2_0`` (all LVT), and ``_flop_0`` and ``_flop_1`` (``SDFHx1``). The
+netlist and the DEF give each cell's place; the build also writes the grid
+points to ``spares.txt`` beside the stage databases. A metal-only change
+uses them as follows.
+
+1. Pick the group nearest the logic to be changed. On route-19's
+   placement no standard cell lies farther than 30.5 um from a group's
+   centre (the own layout check).
+2. A spare gate: its inputs are tied to the group's net
+   ``spare_r<row>c<column>_low`` and its output is open. Lift the gate's
+   ``dont_touch`` in the tool, move the inputs that the change uses from
+   the tie net to the new nets and connect the output; inputs left on the
+   tie net stay low.
+3. A spare flip-flop already has its clock on ``clk_core`` (a leaf of the
+   balanced tree), ``SE`` on ``scan_en`` and ``SI`` and ``QN`` in a scan
+   chain. Move ``D`` from the tie net to the new logic and add the new
+   loads to ``QN``; the chain stays whole, so the block keeps full scan.
+   ``QN`` is inverted, like every flip-flop of the chains.
+4. Route only the changed nets again from their guides, keep the base
+   layers, extract, and time both modes at SS, TT and FF; hold on a new
+   path into a spare flip-flop needs the same repair as any other.
+5. Write the Liberty views, netlist, SPEF and GDS again. The chip
+   regenerates its scan patterns after any change that touches a
+   flip-flop's D, since the captured values change.
 

@@ -466,3 +466,23 @@ the clock tree.
      - ECO reroute 3 violations; no layout
      - 43,782 (414.72 x 105.57)
      - route-18.rst
+   * - place-8v
+     - 068e4dd clone, ``INPUT_REGION=0``, beside route-19's ECO stage and the clean build of repeat-1
+     - detailed placement (8 threads) without the input-stage region
+     - +10.6 (func at SS); flow report -82.7
+     - 0 (func); -126,286 (flow report)
+     - not judged
+     - not routed
+     - not run
+     - 43,782 (414.72 x 105.57)
+     - place-8.rst
+   * - route-19
+     - beb80f5 clone, empty build folder, new machine; ECO rounds two and three of b66f30e and bd2ad01 by hand on its databases
+     - ``make signoff``: final layout, SIGNOFF FAIL (electrical: 32 slew pins; rebuilt, faults, record); second ECO round: 0 slew violators
+     - +24.75 after the first ECO round; -3.78 after the second (flow's extraction)
+     - 0 after the first round
+     - +1.51 at FF after the first round, +4.73 after the second
+     - 0
+     - sign-off DRC and routing pass (first round)
+     - 43,782 (414.72 x 105.57)
+     - route-19.rst

@@ -47,6 +47,14 @@ later, and ``scripts/place_slack.tcl``, the functional mode at SS with
      - 3 (``m_axis_tdata[0]`` to ``[2]``)
      - +48.4 ps, 0
      - -183.8 ps, -207,516 ps
+   * - place-8v (068e4dd, ``INPUT_REGION=0``)
+     - none
+     - 156.36 to 244.16
+     - 4 (``s_axis_tuser[5]`` to ``[8]``)
+     - 70.33 to 183.30
+     - 12 (``m_axis_tdata[0]`` to ``[11]``)
+     - +10.6 ps, 0
+     - -82.7 ps, -126,286 ps
 
 At a fill of 45 % the region has 25 rows, and the cells gather under the
 middle of the pin row: the east-most pin, ``s_axis_tdata[0]`` at 205.44 um,
@@ -65,3 +73,26 @@ The two runs ran side by side (8 threads each, 16 on 15 cores). Run
 route-18's placement, from a clean clone of 166cbce running alone, gave
 place-8x3's files bit for bit, the database before ordering included
 (``3_3_place_gp_unordered.odb`` 6ac02d5b, ``3_place.odb`` 6a266252).
+
+Region against no region on one commit
+--------------------------------------
+
+Place-8v is ``make place INPUT_REGION=0`` and ``make place-report
+INPUT_REGION=0`` on a clean clone of 068e4dd, whose placement flow equals
+166cbce's. It ran beside two other builds (route-19's ECO stage and the
+clean build of repeat-1), 8 threads each. The run with the region on the
+same flow is route-19's placement, ``3_place.odb`` 6a266252, bit for bit
+place-8x3's; ``make place-report``'s two scripts read it again in this
+session: the same spans and pins as place-8x3 above, and functional setup
+at SS +48.4 ps with no negative slack.
+
+Without the region the input stage and framer spread 88 um east of the
+s_axis row, and the four west-most ``s_axis_tuser`` pins lie outside their
+span, the rule's miss in route-13 and route-15. The free streamer lies
+further west than with the region (70.33 to 183.30 um), and 12 m_axis pins
+lie outside it. The region costs no functional setup at placement: +48.4 ps
+with it against +10.6 ps without, both with the worst path in the
+estimator or the phase-track ring, away from the region. The flow's own
+report, whose worst paths end on scan-enable pins that the tree stage
+buffers later, reads -183.8 ps with the region and -82.7 ps without. The
+region stays (commit 166cbce), and the output-pin miss is listed.

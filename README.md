@@ -13,7 +13,7 @@ holds eight 256x128 SRAM macros. The outline is 414.72 x 105.57 um.
 ![routed layout](runs/route.png)
 
 The picture is release 1.0's layout (run route-15, `make picture-route`).
-Revision 2.0 has no final layout yet.
+Revision 2.0 has no released layout yet.
 
 ## Status
 
@@ -25,7 +25,7 @@ that repeats) is in progress and has no sign-off verdict.
 |---|---|---|---|
 | 1.0 | 51a30dd (flow 109eb9f, views ddcefed) | 57442f7 | SIGNOFF PASS, `--release` PASS; own layout check fails on 7 s_axis_tuser pins, so not signed off by the requirements' definition |
 | 1.1 (ECO 1 on 1.0) | f1208b1 | 57442f7 (`make signoff` builds 1.0, then 1.1) | SIGNOFF PASS, `--release` PASS; same own layout miss |
-| 2.0 | none yet | main builds revision 2.0 | no verdict: the build stops in the ECO stage (route-18) |
+| 2.0 | none yet | main builds revision 2.0 | not released: route-19 reached a final layout, SIGNOFF FAIL on 32 slew pins; the clock arrival misses release 1.0's by 14 ps |
 
 Revision 2.0, done:
 
@@ -47,26 +47,40 @@ Revision 2.0, done:
   fixed by their content after global placement and before detailed
   routing; GDS and SPEF without dates. Route-18's placement, alone, gave
   place-8x3's files bit for bit, which ran beside another 8-thread job
-  (166cbce, runs/route-18.rst).
+  (166cbce, runs/route-18.rst), and route-19 on a new machine gave
+  route-18's files through detailed routing (beb80f5, runs/route-19.rst).
+- Release 1.0's pins and outline: route-19's rebuilt LEF and pin order
+  equal the committed ones of release 1.0 byte for byte (beb80f5).
+- The region judged on one commit (V2): with it every s_axis pin lies over
+  the input stage and framer and functional setup at SS is +48.4 ps after
+  detailed placement; without it 4 s_axis_tuser pins lie outside and setup
+  is +10.6 ps (place-8v, 068e4dd, runs/place-8.rst).
 
 Revision 2.0, open:
 
-- ECO stage: route-18 routed to 0 violations, and its ECO stage met
-  DRT-1231 on an untouched pin, then 3 V5 cut-spacing violations after a
-  whole reroute (166cbce).
-- Clock arrival against release 1.0 (within 10 ps), the boundary-arc
-  comparison with release 1.1's Liberty, the two-build repeat comparison,
-  views, `--record`, `--release`, `make signoff` wall time and the
-  integration notes for revision 2.0: not run yet.
-- ECO stage, second try (7c961c2): the whole reroute reached 0 violations
-  after 7 passes; the run was stopped at the session's end before the
-  stage finished (runs/route-18.rst).
+- ECO stage: the whole reroute of 7c961c2 routes clean but leaves 32 slew
+  violators at SS (route-19: SIGNOFF FAIL on `electrical` alone among the
+  layout checks; slack, routing, DRC, LVS, IR and power passed). The
+  second round of b66f30e cleared them (0 slew violators, hold +4.73 ps at
+  FF) and took one path to -3.78 ps at SS; the third round of bd2ad01
+  repairs setup to 5 ps (runs/route-19.rst).
+- Clock arrival: the mean arrival at the flip-flops is 14.6, 13.8 and
+  13.5 ps later than release 1.0's at SS, TT and FF (limit 10 ps; latest
+  +5.6 to +8.1 ps, skew 47.7 ps at SS), route-19, beb80f5. It needs a
+  faster clock trunk and a new tree, route and ECO.
+- Spare distance: 30.5 um from the farthest cell to its nearest spare group
+  on route-19's placement, against the own check's 30 um.
+- The boundary-arc comparison with release 1.1's Liberty, the two-build
+  repeat comparison of the final files, views, `--record`, `--release`,
+  `make signoff` wall time and the integration notes for revision 2.0:
+  waiting for a layout that passes.
 - Start utilization: revision 2.0's RTL in release 1.0's frozen outline
   gives 54.58 % against 54 +/- 0.5 %; the floorplan check fails on it, and
   CI lists it as a miss (FLOORPLAN_LISTED_MISSES).
-- Output pins: three m_axis pins outside the streamer's span at placement
-  (place-8x3). The own layout rule stays pending until a final layout
-  passes it.
+- Output pins: three m_axis pins (`m_axis_tdata[0]` to `[2]`) outside the
+  streamer's span on route-19's final layout. The own layout rule stays
+  pending: the fourth attempt, the input-stage region, covers every s_axis
+  pin, and the free streamer still misses three m_axis pins.
 
 ## Release 1.0 figures (run route-15, commit 109eb9f)
 
