@@ -348,7 +348,8 @@ review of revision 2.0.
        second machine. Place-8x3 (beside another 8-thread job) and route-18
        (alone) gave the same placement files, and route-19, on a new
        machine, route-18's files through detailed routing; open: the final
-       files of two builds
+       files of two builds on a layout that passes (repeat-1 showed them
+       equal on route-19's first layout)
    * - R28
      - What the chip must redo was not said. The chains are stitched again
        from the new placement and hold the spare flip-flops, so the chip's

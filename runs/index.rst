@@ -486,3 +486,13 @@ the clock tree.
      - sign-off DRC and routing pass (first round)
      - 43,782 (414.72 x 105.57)
      - route-19.rst
+   * - repeat-1
+     - beb80f5, two clean clones with empty build folders (route-19 and a second build beside other runs)
+     - ``make signoff`` twice: the same file at every stage, final DEF, GDS, netlist, hand-off SPEF and Liberty included
+     - as route-19's first layout
+     - as route-19
+     - as route-19
+     - 0
+     - as route-19
+     - 43,782 (414.72 x 105.57)
+     - repeat-1.rst

@@ -124,4 +124,16 @@ hold +27.23 ps at SS and +4.73 ps at FF, and setup +316.29 ps at FF but
 drive 20.6 and 12.6 fF with slews of 240 and 203 ps.
 
 The third round (bd2ad01) repairs setup to 5 ps by sizing alone, and hold
-and slew as before, on the second round's extraction.
+and slew as before, on the second round's extraction. It also ran by hand
+with the committed command, on the second round's database and extraction
+(for the second round, bd2ad01 changes nothing: its setup margin of 5 ps
+does not reach a worst slack of +24.75 ps): one cell changed to SLVT on the
+failing path and one hold buffer (2 cells changed), 43 neighbours, 111 nets
+routed again: 210 / 27 / 1 / 0 violations, no DRT-1231, no antenna
+violation, 32 min beside other runs. Its extraction read setup +23.66 ps at
+SS and +316.29 ps at FF, hold +27.23 ps at SS and +5.60 ps at FF, and 0 slew
+and capacitance violators.
+
+The rounds' figures are the flow's own readings on its extraction, not
+sign-off's. The final stage and the sign-off checks on the third round's
+layout follow below.

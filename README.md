@@ -19,7 +19,7 @@ Revision 2.0 has no released layout yet.
 
 **Release 1.1 is the current release.** Revision 2.0 (FREQ in the RTL,
 release 1.0's pins, the input stage under its pins, spare cells, a build
-that repeats) is in progress and has no sign-off verdict.
+that repeats) is in progress and has no passing sign-off verdict.
 
 | Release | Commit | Last commit that builds it | Verdict |
 |---|---|---|---|
@@ -63,15 +63,22 @@ Revision 2.0, open:
   layout checks; slack, routing, DRC, LVS, IR and power passed). The
   second round of b66f30e cleared them (0 slew violators, hold +4.73 ps at
   FF) and took one path to -3.78 ps at SS; the third round of bd2ad01
-  repairs setup to 5 ps (runs/route-19.rst).
+  brought it to +23.66 ps with one cell changed to SLVT (hold +5.60 ps at
+  FF, 0 slew violators; the flow's reading, runs/route-19.rst). The rounds
+  ran by hand on route-19's databases with the committed commands; no
+  clean build of bd2ad01 has run yet.
 - Clock arrival: the mean arrival at the flip-flops is 14.6, 13.8 and
   13.5 ps later than release 1.0's at SS, TT and FF (limit 10 ps; latest
   +5.6 to +8.1 ps, skew 47.7 ps at SS), route-19, beb80f5. It needs a
   faster clock trunk and a new tree, route and ECO.
 - Spare distance: 30.5 um from the farthest cell to its nearest spare group
   on route-19's placement, against the own check's 30 um.
-- The boundary-arc comparison with release 1.1's Liberty, the two-build
-  repeat comparison of the final files, views, `--record`, `--release`,
+- Two clean builds of beb80f5 gave the same files at every stage, the
+  final DEF, GDS, netlist, hand-off SPEF, LEF, pins and the nine Liberty
+  files included (route-19 and a second build, runs/repeat-1.rst); that
+  layout is the one-round ECO's, which fails on slew.
+- The boundary-arc comparison with release 1.1's Liberty, the repeat
+  comparison on a layout that passes, views, `--record`, `--release`,
   `make signoff` wall time and the integration notes for revision 2.0:
   waiting for a layout that passes.
 - Start utilization: revision 2.0's RTL in release 1.0's frozen outline
