@@ -479,9 +479,9 @@ the clock tree.
    * - route-19
      - beb80f5 clone, empty build folder, new machine; ECO rounds two and three of b66f30e and bd2ad01 by hand on its databases
      - ``make signoff``: final layout, SIGNOFF FAIL (electrical: 32 slew pins; rebuilt, faults, record); second ECO round: 0 slew violators
-     - +24.75 after the first ECO round; -3.78 after the second (flow's extraction)
+     - +24.75 after the first ECO round; -3.78 after the second; +23.7 after the third (sign-off)
      - 0 after the first round
-     - +1.51 at FF after the first round, +4.73 after the second
+     - +1.51 at FF after the first round, +4.73 after the second, +5.6 after the third (sign-off)
      - 0
      - sign-off DRC and routing pass (first round)
      - 43,782 (414.72 x 105.57)

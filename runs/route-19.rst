@@ -137,3 +137,53 @@ and capacitance violators.
 The rounds' figures are the flow's own readings on its extraction, not
 sign-off's. The final stage and the sign-off checks on the third round's
 layout follow below.
+
+The third round's layout
+------------------------
+
+``make final`` on the third round's ``5_route.odb`` (57e22106) wrote
+``6_final.odb`` f6ae3099, ``6_final.def`` 3a08b7c4, ``6_final.v`` a216c323
+and ``6_final.gds`` c84f89fc. ``signoff run --only
+electrical,slack,corners,parasitics`` on it (its own ``--out``): all four
+passed (SIGNOFF PARTIAL, since the rest was left out).
+
+.. list-table:: Sign-off slack on the third round's layout (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +23.7
+     - +263.8
+     - +315.9
+     - +27.2
+     - +12.9
+     - +5.6
+   * - shift
+     - +5,278.1
+     - +5,369.3
+     - +5,406.9
+     - +27.2
+     - +12.9
+     - +5.6
+
+Slew and capacitance: 0 pins over in both modes at SS, TT and FF (worst
+slew 287.9 ps at SS against 320; worst load 16.6 fF at FF against 23.04).
+The own clock report on this layout gives the same arrivals as above (mean
++14.6, +13.8, +13.5 ps against release 1.0; a miss), and the own layout
+check: Vt SLVT 5.77 % of 78,479 cells, utilization 56.57 %, 77,935
+functional cells and 624 spares in 52 groups, every s_axis pin over the
+input stage and framer (143.13 to 210.09 um), three m_axis pins outside
+the streamer (116.67 to 201.45 um), spare distance 30.5 um against 30
+(a miss), no M1 routing beyond pin access.
+
+Not run on this layout: routing, DRC, LVS, IR, power, equivalence, gate
+simulation and the other sign-off checks (they passed on the first round's
+layout), the views, the scan shift simulation and the views comparison. It
+is not a release: the clock arrival misses, and the layout comes from ECO
+rounds run by hand on one build.

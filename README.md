@@ -64,9 +64,12 @@ Revision 2.0, open:
   second round of b66f30e cleared them (0 slew violators, hold +4.73 ps at
   FF) and took one path to -3.78 ps at SS; the third round of bd2ad01
   brought it to +23.66 ps with one cell changed to SLVT (hold +5.60 ps at
-  FF, 0 slew violators; the flow's reading, runs/route-19.rst). The rounds
-  ran by hand on route-19's databases with the committed commands; no
-  clean build of bd2ad01 has run yet.
+  FF, 0 slew violators; the flow's reading, runs/route-19.rst). On that
+  layout `signoff run --only electrical,slack,corners,parasitics` passed:
+  setup +23.7 / +263.8 / +315.9 ps and hold +27.2 / +12.9 / +5.6 ps at
+  SS / TT / FF in the functional mode, 0 slew and capacitance pins over.
+  The rounds ran by hand on route-19's databases with the committed
+  commands; no clean build of bd2ad01 has run yet.
 - Clock arrival: the mean arrival at the flip-flops is 14.6, 13.8 and
   13.5 ps later than release 1.0's at SS, TT and FF (limit 10 ps; latest
   +5.6 to +8.1 ps, skew 47.7 ps at SS), route-19, beb80f5. It needs a
