@@ -187,3 +187,7 @@ simulation and the other sign-off checks (they passed on the first round's
 layout), the views, the scan shift simulation and the views comparison. It
 is not a release: the clock arrival misses, and the layout comes from ECO
 rounds run by hand on one build.
+
+``runs/route-19.png`` is the third round's final layout, drawn by
+``flow/picture_route.tcl`` (the script of ``make picture-route``) from its
+``6_final.odb``, signal and clock wires shown and power straps hidden.
