@@ -1368,11 +1368,13 @@ standard cell has a group within about 30 um. The logic area is found from
 the layout: the x spans between the macros (with their 1.08 um halo) and
 the core edges give the two end channels, the two inner channels and the
 central region. Each span gets as many columns as it needs at a pitch of at
-most 26 um, evenly spread, which gives one column in each channel and nine
-in the central region (24.7 um apart). Four rows at 25.9 um cover the core
-height. The grid therefore holds 13 × 4 = 52 groups. A cell above or below
-a macro pair is farthest from a group, about 28 um, and a cell in the
-central region is at most about 18 um from one.
+most 24 um, evenly spread, which gives one column in each channel and ten
+in the central region (22.3 um apart). Five rows at 20.7 um cover the core
+height. The grid therefore holds 14 × 5 = 70 groups. A cell under or over
+the middle of a macro pair is farthest from a group, about 29 um, and a
+cell in the central region is at most about 15 um from one. The first grid
+(26 um, four rows at 25.9 um, 52 groups) left a cell under a macro pair
+30.5 um from its nearest group (route-19).
 
 .. list-table:: Spare group
    :header-rows: 1
@@ -1400,11 +1402,11 @@ central region is at most about 18 um from one.
 The gate of each function is the narrowest whole-drive LVT cell, the
 flavour of the functional flip-flops, and the tie cell is the library's
 tie-low cell, both found by query. A group is 6.16 um of row, 1.66 um², so
-the 52 groups add 624 cells and 86.4 um², 0.2 % of the core. The gates and
+the 70 groups add 840 cells and 116 um², 0.3 % of the core. The gates and
 the tie cells are dont_touch. The flip-flops are not, because a dont_touch
 flip-flop stops the tree builder. They are clock sinks like any other, and
 the chain stitching after global placement takes them into the balanced
-chains, so the chains hold 104 more flip-flops. A metal-only change that
+chains, so the chains hold 140 more flip-flops. A metal-only change that
 uses a spare flip-flop rewires D and Q alone and keeps full scan. Spares
 are placed after global placement, at their grid points, and detailed
 placement makes them legal. They are counted apart from the functional

@@ -216,14 +216,26 @@ while {[llength $nodes] > 2} {
     incr level
 }
 
-# the root buffer sits under the clock pin and drives the two halves of the spine
+# a root buffer for each half of the spine sits under the clock pin and drives that half's spine
+# buffer (and, below, its SRAM feed). With one root for both halves, the vertical run from the pin to
+# the spine carried the load of both and the spine buffers saw a 148 ps slew at SS; two roots put the
+# registers about 10 ps earlier (placement estimate with M6 wire), the trim that holds the mean clock
+# arrival of revision 2.0 within 10 ps of release 1.0's
+if {[llength $nodes] != 2} {
+    error "the spine ends in [llength $nodes] buffers, not two"
+}
 set pin [lindex [$clock_port getBPins] 0]
 set pin_box [$pin getBBox]
-set root [clock_buffer clkroot $trunk_master [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
-    [expr {$::core_y1 - 2 * $dbu}]]
-drive $root [lmap node $nodes {lindex $node 1}]
-[$root findITerm A] connect $root_net
-lappend trunk_nets [[$root findITerm Y] getNet]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set roots {}
+foreach node $nodes offset {-1 1} {
+    set root [clock_buffer clkroot_[llength $roots] $trunk_master [expr {$pin_x + $offset * $dbu}] \
+        [expr {$::core_y1 - 2 * $dbu}]]
+    drive $root [list [lindex $node 1]]
+    [$root findITerm A] connect $root_net
+    lappend trunk_nets [[$root findITerm Y] getNet]
+    lappend roots $root
+}
 
 # the trunk nets carry the length, so they are routed at twice the spacing on M6 and M7, at the
 # default width. The deck wants each via exactly as wide as its metal and bars widths at even
@@ -245,12 +257,12 @@ foreach net $trunk_nets {
 }
 
 # each SRAM clock pin gets a buffer of its own beside the pin, fed from one of two SRAM feed buffers
-# that the root drives beside the two spine buffers under it. The macro is then clocked about 100 ps
+# that the roots drive beside the two spine buffers under them. The macro is then clocked about 100 ps
 # (SS) ahead of the registers, which its write path's setup slack of over 450 ps allows. Hung from a
 # tap, 40 ps ahead, it took 830 hold buffers on its inputs, and hung from the spine buffers
 # themselves, it made the registers 15 ps later on average.
 set feeds {}
-foreach node $nodes {
+foreach node $nodes root $roots {
     set spine [[lindex $node 1 0] getInst]
     lassign [$spine getLocation] x y
     set feed [clock_buffer clkramfeed_[llength $feeds] $trunk_master $x [expr {$y + 2 * $dbu}]]

@@ -13,9 +13,10 @@ export PIN_REGION_MARGIN ?= 9.72
 export PIN_REGION_FILL ?= 0.60
 export PIN_REGION_GAP_ROWS = 10
 
-# spare groups at most about 30 um from any cell: a grid pitch of 26 um leaves about 18 um to the
-# nearest group in the central region and about 28 um over the macros' top and bottom rows
-export SPARE_PITCH = 26
+# spare groups at most about 30 um from any cell: a grid pitch of 24 um gives five rows 20.7 um apart
+# and ten columns 22.3 um apart in the central region, so a cell under or over a macro pair is about
+# 27 um from a group. At 26 um (four rows), route-19 left a cell under a macro pair 30.5 um from one
+export SPARE_PITCH = 24
 
 # the buffers that placement adds join the supplies here, ahead of the flow's own final step
 export POST_DETAIL_PLACE_TCL = flow/supplies.tcl
