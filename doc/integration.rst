@@ -561,13 +561,13 @@ Revision 2.0
 
 Revision 2.0 is the block's next implementation: FREQ in the RTL, release
 1.0's footprint, pins and LEF, the input stage and framer under the input
-pins, and 52 groups of spare cells. It has no released layout yet (run
+pins, and 70 groups of spare cells. It has no released layout yet (run
 record *route-19*: its final layout fails sign-off on slew, and its clock
 arrival misses release 1.0's), so release 1.1
 remains the one to integrate. When it is released, the chip swaps it into
 its row by re-reading its Liberty views, netlist, SPEF and GDS, and
 regenerates its scan patterns, since the chains are stitched again from the
-new placement and hold the 104 spare flip-flops. Its LEF and pin order are
+new placement and hold the 140 spare flip-flops. Its LEF and pin order are
 release 1.0's: run route-19's rebuilt LEF and pin order equal the committed
 files byte for byte, so the chip's floorplan and row do not change.
 
@@ -583,10 +583,10 @@ Liberty will be given here with the released layout.
 Spare cells and metal-only changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision 2.0 holds 52 groups of spare cells on a grid of 13 columns and 4
+Revision 2.0 holds 70 groups of spare cells on a grid of 14 columns and 5
 rows over the logic area (the plan, section Spare cells). Each group is
-named ``spare_r<row>c<column>``, rows 0 to 3 from south to north and
-columns 00 to 12 from west to east, and its cells carry the group's name
+named ``spare_r<row>c<column>``, rows 0 to 4 from south to north and
+columns 00 to 13 from west to east, and its cells carry the group's name
 with a suffix: ``_tie`` (``TIELOx1``), ``_inv_0`` and ``_inv_1``,
 ``_nand2_0`` and ``_1``, ``_nor2_0`` and ``_1``, ``_aoi22_0``, ``_oai22_0``,
 ``_xor2_0`` (all LVT), and ``_flop_0`` and ``_flop_1`` (``SDFHx1``). The
