@@ -47,7 +47,18 @@ set setup_miss [expr {[sta::worst_slack -max] < $setup_margin}]
 set hold_miss [expr {[sta::worst_slack -min] < $hold_margin}]
 set electrical_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 set repair [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)}]
-if { !$setup_miss && !$hold_miss && !$electrical_miss } {
+
+# clock root trim. The chip balances its eight copies to release 1.0's clock arrival, so the mean and
+# latest arrival at the flip-flops stay within 10 ps of release 1.0's (own clock report). With a root
+# buffer for each half of the spine (cts-7) the routed tree of route-20 clocked them 28 ps earlier
+# than route-19's (mean 231.9 ps at SS against release 1.0's 245.8, latest 251.3 against 274.0).
+# The first round puts one BUFx24 between clk_core and the roots, beside the pin: +16.9, +13.7 and
+# +12.4 ps at SS, TT and FF on the placement estimate (scripts/clock_trim_probe.tcl, CLOCK_TRIM=delay),
+# the same for every flip-flop and SRAM, so no path inside the block changes; the port budgets count
+# from the mean arrival (at_mean_arrival) and move with it. The clock pin again drives one cell
+set trim_master BUFx24_ASAP7_75t_SL
+set trim [expr {$round == 1 && $repair}]
+if { !$setup_miss && !$hold_miss && !$electrical_miss && !$trim } {
   puts "eco: nothing to repair"
 } elseif { !$repair } {
   puts "eco: slack below the margins, repair not asked for (ECO_REPAIR)"
@@ -78,6 +89,27 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss } {
   }
 
   global_route -start_incremental
+  if { $trim } {
+    set port_net [[$block findBTerm clk_core] getNet]
+    set roots [$port_net getITerms]
+    set names [lsort [lmap term $roots {[$term getInst] getName}]]
+    if { $names ne {clkroot_0 clkroot_1} } {
+      error "eco: clk_core reaches {$names}, not the two roots"
+    }
+    lassign [[[lindex $roots 0] getInst] getLocation] root_x root_y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trim_master] clkroot_trim]
+    set trim_net [odb::dbNet_create $block clkroot_trim_net]
+    $trim_net setSigType CLOCK
+    [$buffer findITerm Y] connect $trim_net
+    foreach term $roots {
+      $term disconnect
+      $term connect $trim_net
+    }
+    [$buffer findITerm A] connect $port_net
+    $buffer setLocation $root_x [expr {$root_y - [ord::microns_to_dbu 1.08]}]
+    $buffer setPlacementStatus PLACED
+    puts "eco: clock root trim $trim_master between clk_core and [llength $roots] roots"
+  }
   # repair_design judges slew on its own global-route estimate, not on the extracted parasitics read
   # above, and that estimate runs low on long scan_en nets: at a margin of 10, route-13 kept 38 SE
   # pins at 322 to 337 ps against the 320 ps limit. A margin of 30 with hold repair below 15 ps

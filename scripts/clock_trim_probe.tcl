@@ -8,6 +8,7 @@
 #          root, as release 1.0 and route-19 have it, only)
 #   spine  one more buffer at the spine's centre under the pin, between the root and the spine
 #          buffers (CLOCK_TRIM_CELL, with the SRAM feeds)
+#   delay  one more buffer (CLOCK_TRIM_CELL) beside the pin, between clk_core and every root
 # The clock is driven as the chip drives it (BUFx4 on clk_core), as the clock report does. Nothing
 # is written back.
 # Run: CLOCK_ODB=... CLOCK_CORNER=SS CLOCK_LAYER=M6 openroad -no_splash -exit scripts/clock_trim_probe.tcl
@@ -79,6 +80,9 @@ if {![info exists ::env(CLOCK_TRIM)]} {
 }
 set block [ord::get_db_block]
 set root [$block findInst clkroot]
+if {$::env(CLOCK_TRIM) eq "delay"} {
+    set root [$block findInst clkroot_0]
+}
 if {$root eq "NULL"} {
     puts "FAIL probe: the tree has no single root buffer clkroot"
     exit 2
@@ -113,6 +117,16 @@ switch $::env(CLOCK_TRIM) {
         set spine [new_buffer clkspine $::env(CLOCK_TRIM_CELL) $root_x $spine_y]
         [$spine findITerm A] connect [[$root findITerm Y] getNet]
         move_loads {clktrunk_1_0 clktrunk_1_1 clkramfeed_0 clkramfeed_1} $spine
+    }
+    delay {
+        set port_net [[$root findITerm A] getNet]
+        set trim [new_buffer clkroot_trim $::env(CLOCK_TRIM_CELL) $root_x [expr {$root_y - [ord::microns_to_dbu 1.08]}]]
+        set loads {}
+        foreach iterm [$port_net getITerms] {
+            lappend loads [[$iterm getInst] getName]
+        }
+        move_loads $loads $trim
+        [$trim findITerm A] connect $port_net
     }
     default {
         puts "FAIL probe: unknown CLOCK_TRIM $::env(CLOCK_TRIM)"
