@@ -237,13 +237,19 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss && !$trim } {
     set ::eco_failure ""
     set report $::env(REPORTS_DIR)/$::env(ECO_REPORT)
     file delete $report
-    if { [catch {detailed_route -output_drc $report -droute_end_iter 20 \
-                   -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log -verbose 1} failure] } {
+    # the error that detailed_route raises holds only the message's number (route-20: "DRT-1231"),
+    # so the router's messages are kept too, and the failure is the message that names the pin
+    utl::teeStringBegin
+    set status [catch {detailed_route -output_drc $report -droute_end_iter 20 \
+                         -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log -verbose 1} failure]
+    set messages [utl::teeStringEnd]
+    if { $status } {
       if { ![string match *DRT-1231* $failure] } {
         error $failure
       }
-      puts "eco: detailed routing stopped: $failure"
-      set ::eco_failure $failure
+      set named [lsearch -inline -regexp [split $messages \n] {DRT-1231}]
+      set ::eco_failure [expr {$named eq "" ? $failure : $named}]
+      puts "eco: detailed routing stopped: $::eco_failure"
       return -1
     }
     # the router ends without an error when it gives up, so its report decides
