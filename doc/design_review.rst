@@ -303,8 +303,12 @@ review of revision 2.0.
      - the own clock report (``make own-clock``), which fails on a shift
        of more than 10 ps, and ``make views-compare``. Route-19's final
        layout fails it: mean +14.6, +13.8 and +13.5 ps at SS, TT and FF
-       (latest +5.6 to +8.1 ps); open: a faster trunk, and the arc
-       comparison on a layout that passes
+       (latest +5.6 to +8.1 ps). With a root for each half of the spine
+       (cts-7, 7033b4a) route-20's routed tree was 14 ps early on the mean
+       and 20 to 23 ps on the latest; the ECO stage's clock root trim
+       (ae307ff) brought it to mean +6.8, +3.7 and +2.2 ps and latest
+       -2.0, -3.6 and -3.7 ps after its first round (route-20). Open: the
+       report on route-20's final layout, and the arc comparison
    * - R25
      - The input region judged against another run at another stage. A
        region that costs 50 ps could pass a comparison with an unreleased
@@ -347,9 +351,11 @@ review of revision 2.0.
      - the two-build comparison of run repeat-1 and the release run on a
        second machine. Place-8x3 (beside another 8-thread job) and route-18
        (alone) gave the same placement files, and route-19, on a new
-       machine, route-18's files through detailed routing; open: the final
-       files of two builds on a layout that passes (repeat-1 showed them
-       equal on route-19's first layout)
+       machine, route-18's files through detailed routing. Route-20 and a
+       second clean build of 7033b4a beside it gave the same files through
+       the ECO stage's first round (route-20 record). Open: the final files
+       of two builds on a layout that passes (repeat-1 showed them equal on
+       route-19's first layout)
    * - R28
      - What the chip must redo was not said. The chains are stitched again
        from the new placement and hold the spare flip-flops, so the chip's

@@ -496,3 +496,23 @@ the clock tree.
      - as route-19
      - 43,782 (414.72 x 105.57)
      - repeat-1.rst
+   * - cts-7
+     - route-19's databases; 7033b4a's tree script on route-19's placement
+     - clock-tree stage and placement-estimate probes of the top of the tree
+     - not judged (clock arrival only)
+     - not judged
+     - not judged
+     - not routed
+     - not run
+     - 43,782 (414.72 x 105.57)
+     - cts-7.rst
+   * - route-20
+     - 7033b4a clone, empty build folder; ECO stage resumed with ae307ff, rounds 2 and 3 by hand with 0dc1c3e
+     - ``make signoff`` to detailed routing (0 after 7 passes); ECO round 1 with the clock root trim; round 2 stopped on DRT-1231 (fixed in 0dc1c3e)
+     - +23.47 before the ECO, +4.89 after round 1 (flow's reading)
+     - 0
+     - +10.66 at FF before the ECO, -1.44 after round 1
+     - 0
+     - round 1 reroute 0 violations
+     - 43,782 (414.72 x 105.57)
+     - route-20.rst

@@ -1,0 +1,177 @@
+route-20: revision 2.0 with two clock roots, the root trim and the 24 um spare grid
+==================================================================================
+
+Route-20 is ``make signoff`` on a fresh clone of 7033b4a with an empty build
+folder, started at 22:51 together with a second fresh clone of the same commit and an empty
+build folder running ``make views`` at ``nice 10`` beside it (run
+repeat-2). 7033b4a gives the tree a root buffer for each half of the spine
+(run cts-7) and the spare grid a pitch of 24 um.
+
+Through detailed routing
+------------------------
+
+.. list-table:: Stage files (md5, ``make stage-hashes``), the same in both builds
+   :header-rows: 1
+
+   * - Stage
+     - Files
+   * - synthesis
+     - ``1_synth.v`` b59b2b52 (route-19's)
+   * - floorplan
+     - ``2_floorplan.odb`` 018690fd (route-19's)
+   * - placement
+     - ``3_3_place_gp_unordered.odb`` 6ac02d5b (route-19's: global
+       placement is unchanged), ``3_place.odb`` ba8679fc
+   * - clock tree
+     - ``4_cts.odb`` 830e08fc: 32 taps, 149 branches, 512 leaf buffers,
+       640 clock-gate copies, two roots
+   * - global and detailed route
+     - ``5_1_grt.odb`` 63cb9b66, 0 overflow; detailed routing 18,242 /
+       1,774 / 654 / 8 / 1 / 1 / 0 after 7 passes (29 min);
+       ``5_2_route.odb`` a57fc2d1
+
+The placement holds 70 spare groups of 12 cells on 14 columns and 5 rows
+(840 cells, 116.3 um2). The own layout check on ``3_place.odb``: spare
+distance 28.4 um (from a cell at (333.34, 2.02) um, under the macro pair
+``u_trk1``/``u_seg3``; limit 30 um), every s_axis pin over the input stage
+and framer (143.50 to 210.63 um), ``m_axis_tdata[0]`` to ``[2]`` outside
+the streamer's 116.67 to 201.23 um, SLVT 4.24 %, utilization 55.28 %.
+
+Before the ECO stage the flow's extraction read setup +23.47 ps at SS, hold
++10.66 ps at FF, 49 slew pins and no capacitance pin over.
+
+The clock came out too early
+----------------------------
+
+The own clock report on ``5_2_route.odb`` with the ECO stage's extraction
+(``5_4_eco_before.spef``):
+
+.. list-table:: Clock arrival at the 16,961 flip-flops before the ECO stage (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Latest
+     - Mean
+     - Earliest
+     - Skew
+     - Against release 1.0 (mean, latest)
+   * - SS
+     - 251.3
+     - 231.9
+     - 205.9
+     - 45.5
+     - -13.9, -22.7
+   * - TT
+     - 204.2
+     - 186.0
+     - 162.5
+     - 41.7
+     - -14.0, -20.5
+   * - FF
+     - 180.2
+     - 161.9
+     - 139.2
+     - 40.9
+     - -14.4, -19.8
+
+The two roots gained 28.5 ps on the mean at SS against route-19, where
+cts-7's estimates gave 10.7 (M6) to 16.5 ps (M5): the routed single-root
+net had been slower than either estimate, and its two halves route as two
+short clean nets. Both builds were stopped in the ECO stage's first round
+(at 00:33), and ae307ff puts one BUFx24 between ``clk_core`` and the two
+roots in that round (``flow/eco.tcl``), sized with the probe's ``delay``
+mode on this run's ``4_cts.odb``:
+
+.. list-table:: Trim cell on the placement estimate (M6), this run's tree (ps)
+   :header-rows: 1
+
+   * - Cell
+     - SS mean shift
+     - TT
+     - FF
+   * - BUFx24
+     - +16.9
+     - +13.7
+     - +12.4
+   * - BUFx12f, BUFx8, BUFx6f
+     - +10.3, +15.2, +10.1
+     - 
+     - 
+   * - BUFx4f, BUFx3, BUFx2
+     - +13.1, +15.4, +21.5
+     - 
+     - +12.7 (BUFx2)
+
+From the routed arrivals above, the shift has to lie between +12.7 and
++23.9 ps at SS, +10.5 and +24.0 at TT and +9.8 and +24.4 at FF for both the
+mean and the latest arrival to stay within 10 ps of release 1.0's. The
+trim moves every flip-flop and SRAM clock pin by the same amount, so no
+path inside the block changes, and the port budgets, which count from the
+mean arrival, move with it. The clock pin drives one cell again, as in
+release 1.0.
+
+Both builds were then resumed at 00:35 from their detailed routing with
+ae307ff (``git pull`` in each tree; every earlier stage's inputs are
+unchanged, so the stages were kept).
+
+The ECO stage
+-------------
+
+Round 1 (ae307ff, both builds): the trim buffer and 24 repairs (20 slew
+pins at SS among them), 25 cells changed; the whole block routed again,
+19,205 / 1,476 / 658 / 3 / 0 violations after 5 passes, no DRT-1231;
+``5_4_eco_1.odb`` b2d6606a in both builds. Its own extraction read setup
++4.89 ps at SS, hold -1.44 ps at FF and 20 slew pins, for rounds 2 and 3.
+
+.. list-table:: Clock arrival after round 1, own clock report on ``5_4_eco_1.odb`` and its extraction (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Latest
+     - Mean
+     - Earliest
+     - Skew
+     - Against release 1.0 (mean, latest)
+   * - SS
+     - 272.0
+     - 252.6
+     - 228.5
+     - 43.5
+     - +6.8, -2.0
+   * - TT
+     - 221.1
+     - 203.7
+     - 182.2
+     - 38.8
+     - +3.7, -3.6
+   * - FF
+     - 196.3
+     - 178.5
+     - 157.9
+     - 38.4
+     - +2.2, -3.7
+
+The trim moved the flip-flops by +20.7 ps at SS (the estimate said +16.9),
+and the report passed at every corner: "clock tree within every limit at
+SS, TT and FF". The SRAM clock pins arrive at 150.6 to 167.1 ps at SS.
+
+Round 2 changed 74 cells and routed the nets of 688 neighbours again (1,366
+nets), and the router stopped on DRT-1231 at
+``u_streamer.g_word[0].value[63]$_DFF_P_/SI`` in both builds. The stage's
+retry, which clears that pin's neighbourhood and routes again, could not
+find the pin: the error that ``detailed_route`` raises holds only
+"DRT-1231", and the message that names the pin goes to the log. The stage
+stopped with "unparsed router failure" (``make signoff`` exit 2, 02:06).
+0dc1c3e keeps the router's messages around ``detailed_route``
+(``utl::teeStringBegin``) and takes the failure from the message that names
+the pin. Rounds 2 and 3 then ran by hand in both trees with 0dc1c3e, with
+the command lines of ``flow/flow.mk``'s ``eco_round`` (from 02:14), since
+``make`` would have run the whole stage, round 1 included, again.
+
+Run repeat-2, the second build (``make views`` at ``nice 10``, started with
+route-20 and resumed and run by hand the same way), gave the same file at
+every stage through ECO round 1: every ``make stage-hashes`` line through
+``5_2_route.odb`` a57fc2d1, and ``5_4_eco_1.odb`` b2d6606a. Its round-1
+extraction ``5_4_eco_1.spef`` differs from route-20's only in the
+``*DATE`` line that the flow's extraction writes (the hand-off SPEF of
+``make views`` carries none).
