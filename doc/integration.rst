@@ -562,23 +562,27 @@ Revision 2.0
 Revision 2.0 is the block's next implementation: FREQ in the RTL, release
 1.0's footprint, pins and LEF, the input stage and framer under the input
 pins, and 70 groups of spare cells. It has no released layout yet (run
-record *route-19*: its final layout fails sign-off on slew, and its clock
-arrival misses release 1.0's), so release 1.1
-remains the one to integrate. When it is released, the chip swaps it into
+record *route-19*: its final layout's clock arrival misses release 1.0's;
+run record *route-20*: the current flow has not yet reached a final
+layout), so release 1.1 remains the one to integrate. When it is released, the chip swaps it into
 its row by re-reading its Liberty views, netlist, SPEF and GDS, and
 regenerates its scan patterns, since the chains are stitched again from the
 new placement and hold the 140 spare flip-flops. Its LEF and pin order are
 release 1.0's: run route-19's rebuilt LEF and pin order equal the committed
 files byte for byte, so the chip's floorplan and row do not change.
 
-The clock arrival of revision 2.0 is not yet release 1.0's. On route-19's
-final layout the mean arrival at the flip-flops is 260.4, 213.8 and
-189.8 ps at SS, TT and FF, 14.6, 13.8 and 13.5 ps later than release 1.0's,
-and the latest 279.6, 231.7 and 208.1 ps (skew 47.7, 42.6 and 41.5 ps). A
-chip balanced to release 1.0's arrival would lose about 14 ps on every
-output path and gain it on input hold. The release keeps the mean within
-10 ps of release 1.0's; the boundary-arc comparison with release 1.1's
-Liberty will be given here with the released layout.
+The clock arrival of revision 2.0 is held to release 1.0's. Route-19's
+final layout clocked the flip-flops 14.6, 13.8 and 13.5 ps later on average
+than release 1.0 at SS, TT and FF. Revision 2.0's tree now has a root
+buffer for each half of the spine (run cts-7), which routed 14 ps early on
+the mean (route-20), and the ECO stage trims the root with one BUFx24
+between ``clk_core`` and the two roots, so the clock pin drives one cell as
+in release 1.0. After the ECO stage's first round of route-20 the mean
+arrival is 252.6, 203.7 and 178.5 ps and the latest 272.0, 221.1 and
+196.3 ps at SS, TT and FF (release 1.0: 245.8, 200.0, 176.3 and 274.0,
+224.7, 200.0 ps), skew 43.5, 38.8 and 38.4 ps. The figures of the released
+layout and the boundary-arc comparison with release 1.1's Liberty will be
+given here once revision 2.0 has one.
 
 Spare cells and metal-only changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -594,8 +598,8 @@ netlist and the DEF give each cell's place; the build also writes the grid
 points to ``spares.txt`` beside the stage databases. A metal-only change
 uses them as follows.
 
-1. Pick the group nearest the logic to be changed. On route-19's
-   placement no standard cell lies farther than 30.5 um from a group's
+1. Pick the group nearest the logic to be changed. On route-20's
+   placement no standard cell lies farther than 28.4 um from a group's
    centre (the own layout check).
 2. A spare gate: its inputs are tied to the group's net
    ``spare_r<row>c<column>_low`` and its output is open. Lift the gate's

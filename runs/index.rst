@@ -508,11 +508,21 @@ the clock tree.
      - cts-7.rst
    * - route-20
      - 7033b4a clone, empty build folder; ECO stage resumed with ae307ff, rounds 2 and 3 by hand with 0dc1c3e
-     - ``make signoff`` to detailed routing (0 after 7 passes); ECO round 1 with the clock root trim; round 2 stopped on DRT-1231 (fixed in 0dc1c3e)
+     - ``make signoff`` to detailed routing (0 after 7 passes); ECO round 1 with the clock root trim (clock within 10 ps of release 1.0's); round 2 stopped on DRT-1231, and with 0dc1c3e's retry stalled at 56 violations (stopped, no final layout)
      - +23.47 before the ECO, +4.89 after round 1 (flow's reading)
      - 0
      - +10.66 at FF before the ECO, -1.44 after round 1
      - 0
      - round 1 reroute 0 violations
+     - 43,782 (414.72 x 105.57)
+     - route-20.rst
+   * - repeat-2
+     - 7033b4a, a second clean clone and empty build folder beside route-20 (``make views`` at nice 10), resumed the same way
+     - the same files as route-20 at every stage through ECO round 1; round 2 stalled at the same 56 violations
+     - as route-20
+     - as route-20
+     - as route-20
+     - 0
+     - as route-20
      - 43,782 (414.72 x 105.57)
      - route-20.rst

@@ -175,3 +175,60 @@ every stage through ECO round 1: every ``make stage-hashes`` line through
 extraction ``5_4_eco_1.spef`` differs from route-20's only in the
 ``*DATE`` line that the flow's extraction writes (the hand-off SPEF of
 ``make views`` carries none).
+
+Round 2 with 0dc1c3e (both builds, the same at every step): 74 cells
+changed, 688 neighbours, 1,366 nets routed again; DRT-1231 on
+``u_streamer.g_word[0].value[63]$_DFF_P_/SI`` again, now read by the
+retry, which removed the wires of the 62 nets around that cell and routed
+again. The router then went 2,075 / 115 / 2,215 / 178 / 107 / 56 and stayed
+at 56 violations for the remaining passes of 20; the nets named in the
+report (32) lost their wires and were routed again twice, each time back to
+56 (304 / 89 / 69 / 56 ...). The 56, on the last pass before the first
+clearing:
+
+.. list-table:: Round 2's violations that did not clear
+   :header-rows: 1
+
+   * - Type
+     - M2
+     - M3
+     - V3
+     - V5
+     - M6
+   * - cut spacing
+     - 0
+     - 0
+     - 2
+     - 4
+     - 0
+   * - end of line, EOL keep-out
+     - 2, 9
+     - 1, 2
+     - 0
+     - 0
+     - 1, 3
+   * - metal spacing, short
+     - 1, 2
+     - 6, 1
+     - 0
+     - 0
+     - 4, 3
+   * - recheck
+     - 11
+     - 4
+     - 0
+     - 0
+     - 0
+
+Both runs were stopped at 03:38, in the clearing's second pass, as not
+converging. Route-20 has no final layout: the ECO stage's rounds after the
+first (b66f30e, bd2ad01, 0dc1c3e) need a fix for a reroute that stalls
+after a DRT-1231 retry. What is known: the pin whose access failed is a
+scan input beside cells that round 2 added or moved (round 2 removes the
+fill, legalizes only new and resized cells, and places fill after
+routing); clearing wires around it let the router find an access point but
+left violations that the router does not work on in its later passes (each
+of passes 7 to 20 took no time). Not yet known: where the 56 lie, and
+whether they sit against the new cells, the pins of unchanged cells or the
+power grid. The databases of both builds through round 1 are kept on the
+build machine; the next step is to read the 56 markers.

@@ -25,7 +25,9 @@ rounds on beb80f5's build). Release 1.0's layout is runs/route.png.
 
 **Release 1.1 is the current release.** Revision 2.0 (FREQ in the RTL,
 release 1.0's pins, the input stage under its pins, spare cells, a build
-that repeats) has no layout with a full sign-off run yet.
+that repeats) has no layout with a full sign-off run yet. Its current flow
+(0dc1c3e) meets the clock-arrival target after the ECO stage's first round,
+and the second round's reroute stalls at 56 violations (route-20).
 
 ## Revision 2.0 against the targets
 
@@ -78,7 +80,9 @@ goes to `build/`.
 
 ## Open items
 
-- Revision 2.0: a final layout of the current flow, its views, `--record`
+- Revision 2.0: the ECO stage's second round, whose reroute stalls at 56
+  violations after a DRT-1231 retry (route-20); then a final layout of the
+  current flow, its views, `--record`
   and `--release`, the boundary-arc comparison with release 1.1, the
   repeat comparison of two builds on that layout, and `make signoff` wall
   time in one run.
