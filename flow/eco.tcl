@@ -184,6 +184,31 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss && !$trim } {
       }
     }
     puts "eco: $neighbours cells beside the changed ones have their nets routed again"
+    # pins that met DRT-1231 in an earlier session of this round (ECO_PINS, one a line): the
+    # cells within the same reach of the pin's cell have their nets routed again too
+    set pin_cells 0
+    if { [file exists $::env(ECO_PINS)] } {
+      set stream [open $::env(ECO_PINS)]
+      set pins [split [string trim [read $stream]] \n]
+      close $stream
+      foreach pin $pins {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if { $inst eq "NULL" } {
+          error "eco: no cell for the pin $pin in $::env(ECO_PINS)"
+        }
+        set box [$inst getBBox]
+        foreach other [$block getInsts] {
+          set near [$other getBBox]
+          if { ![dict exists $rerouted [$other getName]] && ![[$other getMaster] isBlock] \
+               && [$near xMax] > [$box xMin] - $reach && [$near xMin] < [$box xMax] + $reach \
+               && [$near yMax] > [$box yMin] - $reach && [$near yMin] < [$box yMax] + $reach } {
+            dict set rerouted [$other getName] $other
+            incr pin_cells
+          }
+        }
+      }
+      puts "eco: [llength $pins] pins from earlier sessions ($::env(ECO_PINS)); $pin_cells cells beside them have their nets routed again"
+    }
   }
 
   # nets on changed cells are routed again
@@ -264,38 +289,20 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss && !$trim } {
 
   set left -1
   if { $round > 1 } {
-    # the nets of changed cells and their neighbours only; on DRT-1231 the named pin's cell and
-    # its neighbours lose their nets' wires too, and the router runs again, up to three times
+    # the nets of changed cells and their neighbours only. On DRT-1231 the round stops and is run
+    # again from its input in a new session, with the named pin in ECO_PINS. Route-20's second
+    # round retried in the same session after the error: every later detailed_route there began with
+    # the 56 violations counted when the first one stopped, and passes 4 to 20 took no time and left
+    # the 56 (runs/route-20.rst), so no routing follows the error in the session that raised it
     set left [eco_detailed_route]
-    set tries 0
-    while { $left < 0 && [incr tries] <= 3 } {
+    if { $left < 0 } {
       if { ![regexp {Pin (\S+) does not have access point} $::eco_failure -> pin] } {
         error "eco: unparsed router failure: $::eco_failure"
       }
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if { $inst eq "NULL" } {
-        error "eco: no cell for the pin $pin"
-      }
-      set box [$inst getBBox]
-      set cleared 0
-      foreach other [$block getInsts] {
-        set near [$other getBBox]
-        if { [$near xMax] > [$box xMin] - $reach && [$near xMin] < [$box xMax] + $reach \
-             && [$near yMax] > [$box yMin] - $reach && [$near yMin] < [$box yMax] + $reach } {
-          foreach term [$other getITerms] {
-            set net [$term getNet]
-            if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
-              odb::dbWire_destroy [$net getWire]
-              incr cleared
-            }
-          }
-        }
-      }
-      puts "eco: DRT-1231 on $pin; wires of $cleared nets around it removed, routing again (try $tries)"
-      set left [eco_detailed_route]
-    }
-    if { $left < 0 } {
-      error "eco: DRT-1231 after three tries"
+      set stream [open $::env(ECO_PINS) a]
+      puts $stream $pin
+      close $stream
+      error "eco: DRT-1231 on $pin, written to $::env(ECO_PINS): the round is run again in a new session"
     }
     set round_antenna 0
     while { $left == 0 && [incr round_antenna] <= 3 && [check_antennas] } {
@@ -333,6 +340,7 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss && !$trim } {
     set stream [open $report]
     set names [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
     close $stream
+    file copy -force $report $report.$pass
     set cleared 0
     foreach name $names {
       set net [$block findNet [string range $name 4 end]]

@@ -142,8 +142,20 @@ $(flow_results)/5_2_route.odb: $(flow_hashes)/route
 # routes the whole block again; the second and third repair what the routing before them left
 # (route-19: 32 slew violators at SS after the first round, setup -3.8 ps after the second) and
 # route only the nets that they changed. A round with nothing to repair writes its input again
-eco_round = $(orfs_route) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=$(1) ECO_REPAIR=$(ECO_REPAIR) \
-	ECO_ROUND=$(2) ECO_INPUT=$(3) ECO_SPEF=$(4) ECO_OUTPUT=$(5) ECO_SPEF_OUT=$(6) ECO_REPORT=$(1)_drc.rpt
+#
+# A round that meets DRT-1231 writes the pin to $(1)_pins.txt and stops; it is then run again from
+# its input in a new session that also routes the nets around that pin, up to four sessions, each
+# with a log of its own ($(1).log, $(1)_2.log, ...). Any other failure, or a session that stops
+# without adding a pin, stops the stage
+eco_round = rm -f $(flow_results)/$(1)_pins.txt; \
+	for try in 1 2 3 4; do \
+	  $(orfs_route) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=$(1)$$(test $$try = 1 || echo _$$try) \
+	    ECO_REPAIR=$(ECO_REPAIR) ECO_ROUND=$(2) ECO_INPUT=$(3) ECO_SPEF=$(4) ECO_OUTPUT=$(5) \
+	    ECO_SPEF_OUT=$(6) ECO_REPORT=$(1)_drc.rpt ECO_PINS=$(flow_results)/$(1)_pins.txt && break; \
+	  test $$try -lt 4 && test "$$(cat $(flow_results)/$(1)_pins.txt 2>/dev/null | wc -l)" -eq $$try \
+	    || exit 1; \
+	  echo "eco: round $(2) met DRT-1231 on $$(tail -n 1 $(flow_results)/$(1)_pins.txt); session $$((try + 1))"; \
+	done
 
 $(ROUTED_ODB): $(flow_hashes)/eco
 	$(orfs_route) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
