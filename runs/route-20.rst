@@ -221,14 +221,52 @@ clearing:
      - 0
 
 Both runs were stopped at 03:38, in the clearing's second pass, as not
-converging. Route-20 has no final layout: the ECO stage's rounds after the
-first (b66f30e, bd2ad01, 0dc1c3e) need a fix for a reroute that stalls
-after a DRT-1231 retry. What is known: the pin whose access failed is a
-scan input beside cells that round 2 added or moved (round 2 removes the
-fill, legalizes only new and resized cells, and places fill after
-routing); clearing wires around it let the router find an access point but
-left violations that the router does not work on in its later passes (each
-of passes 7 to 20 took no time). Not yet known: where the 56 lie, and
-whether they sit against the new cells, the pins of unchanged cells or the
-power grid. The databases of both builds through round 1 are kept on the
-build machine; the next step is to read the 56 markers.
+converging.
+
+Reading of the round-2 log (the log of build C1 as kept on the build
+machine; the DRC report itself was deleted by the next pass, so the
+markers' places were not read): the first ``detailed_route`` of the round
+stopped with DRT-1231 in pass 2 at 60 %, where it counted 56 violations.
+Every later ``detailed_route`` in that session began its first pass with
+those 56 counted at 10 % and 20 %, before any of its workers had run (the
+first call of the round began at 0), and ended at 56 after passes whose
+workers took no time. The clearing passes removed the wires of the 32
+nets that the report named, and each reroute again came back to exactly 56.
+So the router carries the markers of the run that raised the error into
+the later runs of the same session, and no worker owns them. Whether they
+also stand in the layout was not checked; no database of that state was
+written.
+
+Fix (5a14d7c): a round that meets DRT-1231 writes the named pin to its
+pin file and stops; make runs the round again from its input in a new
+session (up to four sessions, a log each), where the cells within 1.08 um
+of each listed pin have their nets routed again as well. Each DRC report
+is kept (``.1``, ``.2``, ``.3``) before the nets it names are cleared.
+
+Rounds 2 and 3 with the fix
+---------------------------
+
+On build C1's databases (round 1's ``5_4_eco_1.odb`` b2d6606a, made with
+ae307ff), rounds 2 and 3 were run with 5a14d7c's commands for those rounds
+(as printed by ``make -n`` on 5a14d7c), from 04:17.
+
+Round 2, session 1 (04:17 to 04:47): before it, setup +4.89 ps at SS, hold
+-1.44 ps at FF, 20 slew pins. The repair: 9 slew nets (7 buffers, 3 cells
+resized) and 64 hold buffers, 74 cells changed, the nets of 688 cells
+beside them cleared, 1,366 nets to route. Detailed routing stopped in pass
+2 with DRT-1231 on ``u_streamer.g_word[0].value[63]$_DFF_P_/SI``, as in
+the first try; the pin went to ``5_5_eco_pins.txt``.
+
+Round 2, session 2 (04:47 to 05:24): the same repair (74 cells, the same
+counts), plus the 32 cells within 1.08 um of that pin, 1,428 nets to
+route. Detailed routing: 2,159 / 122 / 51 / 5 / 5 / 0 violations in six
+passes (20 min 42 s), no DRT-1231. After it: setup +26.85 ps at SS, hold
++4.38 ps at FF, 0 slew and capacitance pins; ``5_5_eco_2.odb`` f7ec2922.
+
+Round 3 (05:24 to 05:58): 4 hold endpoints below the 5 ps margin, 4 hold
+buffers; the nets of 78 cells beside them cleared, 220 nets to route;
+487 / 28 / 20 / 0 violations in four passes (19 min), no DRT-1231. After
+it: setup +26.85 ps at SS, hold +4.46 ps at FF, 0 slew and capacitance
+pins (the flow's extraction); ``5_route.odb`` a42d0bba. The final layout
+and the views were then built by ``make views`` on that tree (C1, at
+5a14d7c).
