@@ -307,8 +307,11 @@ review of revision 2.0.
        (cts-7, 7033b4a) route-20's routed tree was 14 ps early on the mean
        and 20 to 23 ps on the latest; the ECO stage's clock root trim
        (ae307ff) brought it to mean +6.8, +3.7 and +2.2 ps and latest
-       -2.0, -3.6 and -3.7 ps after its first round (route-20). Open: the
-       report on route-20's final layout, and the arc comparison
+       -2.0, -3.6 and -3.7 ps after its first round, and on route-20's
+       final layout (5a14d7c's ECO rounds) to mean +6.9, +3.8 and +2.3 ps
+       and latest -0.6, -2.6 and -3.6 ps: pass. ``make views-compare``
+       against release 1.1: the same 320 arcs at each corner, the moves
+       listed in the integration notes (section Revision 2.0)
    * - R25
      - The input region judged against another run at another stage. A
        region that costs 50 ps could pass a comparison with an unreleased
@@ -363,5 +366,6 @@ review of revision 2.0.
      - minor
      - The integration notes list what the chip reads again (Liberty,
        netlist, SPEF, GDS) and what it regenerates (scan patterns).
-     - the integration notes, section Revision 2.0; open: not written
-       until revision 2.0 has a released layout
+     - the integration notes, section Revision 2.0: the chip re-reads the
+       Liberty views, netlist, SPEF and GDS and regenerates its scan
+       patterns; LEF and pin order are release 1.0's

@@ -561,28 +561,91 @@ Revision 2.0
 
 Revision 2.0 is the block's next implementation: FREQ in the RTL, release
 1.0's footprint, pins and LEF, the input stage and framer under the input
-pins, and 70 groups of spare cells. It has no released layout yet (run
-record *route-19*: its final layout's clock arrival misses release 1.0's;
-run record *route-20*: the current flow has not yet reached a final
-layout), so release 1.1 remains the one to integrate. When it is released, the chip swaps it into
-its row by re-reading its Liberty views, netlist, SPEF and GDS, and
-regenerates its scan patterns, since the chains are stitched again from the
-new placement and hold the 140 spare flip-flops. Its LEF and pin order are
-release 1.0's: run route-19's rebuilt LEF and pin order equal the committed
-files byte for byte, so the chip's floorplan and row do not change.
+pins, and 70 groups of spare cells. Its final layout is run route-20's
+(the flow of 5a14d7c; views committed in 884b2e1). The chip swaps it into
+its row by re-reading its Liberty views (SS, TT, FF and the early views),
+netlist, SPEF and GDS, and regenerates its scan patterns, since the chains
+are stitched again from the new placement and hold the 140 spare
+flip-flops. Its LEF and pin order are release 1.0's: route-20's rebuilt
+LEF and pin order equal the committed files byte for byte (sign-off's
+``rebuilt`` check, which fails on a pin moved by one slot), so the chip's
+floorplan and row do not change.
 
-The clock arrival of revision 2.0 is held to release 1.0's. Route-19's
-final layout clocked the flip-flops 14.6, 13.8 and 13.5 ps later on average
-than release 1.0 at SS, TT and FF. Revision 2.0's tree now has a root
-buffer for each half of the spine (run cts-7), which routed 14 ps early on
-the mean (route-20), and the ECO stage trims the root with one BUFx24
-between ``clk_core`` and the two roots, so the clock pin drives one cell as
-in release 1.0. After the ECO stage's first round of route-20 the mean
-arrival is 252.6, 203.7 and 178.5 ps and the latest 272.0, 221.1 and
-196.3 ps at SS, TT and FF (release 1.0: 245.8, 200.0, 176.3 and 274.0,
-224.7, 200.0 ps), skew 43.5, 38.8 and 38.4 ps. The figures of the released
-layout and the boundary-arc comparison with release 1.1's Liberty will be
-given here once revision 2.0 has one.
+Clock arrival
+~~~~~~~~~~~~~
+
+The chip balances its eight copies to the macro's mean clock arrival, so
+revision 2.0's is held to release 1.0's. Route-19's final layout clocked
+the flip-flops 14.6, 13.8 and 13.5 ps later on average than release 1.0 at
+SS, TT and FF. Revision 2.0's tree now has a root buffer for each half of
+the spine (run cts-7), which routed 14 ps early on the mean (route-20),
+and the ECO stage trims the root with one BUFx24 between ``clk_core`` and
+the two roots, so the clock pin drives one cell as in release 1.0. On
+route-20's final layout the own clock report reads, over 16,961
+flip-flops (spares included), at SS, TT and FF:
+
+- mean arrival 252.7, 203.8 and 178.6 ps: +6.9, +3.8 and +2.3 ps against
+  release 1.0's 245.8, 200.0 and 176.3 ps;
+- latest arrival (insertion) 273.4, 222.1 and 196.4 ps: -0.6, -2.6 and
+  -3.6 ps against release 1.0's 274.0, 224.7 and 200.0 ps;
+- skew 44.9, 39.9 and 38.5 ps (release 1.0: 60.0, 52.2 and 49.5 ps);
+- SRAM clock pins 150.6 to 167.1, 125.2 to 141.2 and 112.5 to 128.3 ps.
+
+Boundary arcs against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-compare`` on route-20's views against release 1.1's
+(views/release-1.1): every corner has the same 320 arcs, none missing or
+added, none on a new table index. The differences at the table's centre
+point, in ps (new minus release 1.1; a positive setup or hold constraint
+asks more of the chip):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - SS median, range
+     - TT median, range
+     - FF median, range
+   * - clock-to-output, 128 data arcs
+     - 0.0, -28.8 to +26.6
+     - 0.0, -19.8 to +15.3
+     - 0.0, -15.9 to +9.4
+   * - clock-to-output, 32 scan arcs
+     - +1.9, -26.2 to +81.7
+     - +1.5, -21.6 to +53.7
+     - +1.2, -19.8 to +39.9
+   * - input setup, 62 data arcs
+     - -1.5, -63.4 to +65.7
+     - -0.9, -41.3 to +43.6
+     - -0.9, -30.8 to +29.3
+   * - input setup, 16 scan arcs
+     - -1.6, -95.5 to +11.0
+     - -0.4, -62.6 to +11.1
+     - +0.4, -42.0 to +15.7
+   * - input hold, 62 data arcs
+     - +3.9, -62.7 to +62.5
+     - +2.7, -40.7 to +42.4
+     - +2.3, -28.0 to +30.7
+   * - input hold, 16 scan arcs
+     - +2.5, -7.7 to +91.2
+     - +1.0, -10.8 to +62.0
+     - +0.4, -14.2 to +43.4
+   * - clock tree path, min and max (4 arcs)
+     - -1.1 to +7.4
+     - -3.5 to +4.1
+     - -6.6 to +3.1
+
+The largest moves are on the scan ports, whose chains were stitched again
+(``scan_out[5]`` clock-to-output +81.7 ps at SS, ``scan_in[4]`` hold +91.2
+ps at SS), and on ``s_axis_tuser[2]`` (setup +65.7 ps, hold -62.7 ps at
+SS); the cause of the latter was not traced. Sign-off times every port
+against the block's port budgets in both modes (run route-20's sign-off
+below). Pin capacitance changed on 81 of 89 values,
+by -3.4 to +1.6 fF (``m_axis_tdata[1]`` and ``m_axis_tvalid``); the area
+in the view is 23,807.6 um2 against 23,565.3. The chip re-times its paths
+to and from the block with the new views; the per-arc list is
+``build/views_compare/arcs.csv`` of any build.
 
 Spare cells and metal-only changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
