@@ -507,13 +507,13 @@ the clock tree.
      - 43,782 (414.72 x 105.57)
      - cts-7.rst
    * - route-20
-     - 7033b4a clone, empty build folder; ECO stage resumed with ae307ff, rounds 2 and 3 by hand with 0dc1c3e
-     - ``make signoff`` to detailed routing (0 after 7 passes); ECO round 1 with the clock root trim (clock within 10 ps of release 1.0's); round 2 stopped on DRT-1231, and with 0dc1c3e's retry stalled at 56 violations (stopped, no final layout)
-     - +23.47 before the ECO, +4.89 after round 1 (flow's reading)
+     - 7033b4a clone, empty build folder; ECO stage resumed with ae307ff, rounds 2 and 3 by hand with 0dc1c3e (stalled), then with 5a14d7c; views 884b2e1
+     - ``make signoff`` to detailed routing (0 after 7 passes); ECO round 1 with the clock root trim; round 2 stalled with 0dc1c3e's same-session retry; with 5a14d7c round 2 (second session) and round 3 routed to 0; final layout, views, own checks, ``--record`` and ``--release``: SIGNOFF PASS (release 2.0)
+     - +26.8 (sign-off)
      - 0
-     - +10.66 at FF before the ECO, -1.44 after round 1
+     - +4.5 at FF (sign-off)
      - 0
-     - round 1 reroute 0 violations
+     - 0 (router and deck)
      - 43,782 (414.72 x 105.57)
      - route-20.rst
    * - repeat-2

@@ -270,3 +270,74 @@ it: setup +26.85 ps at SS, hold +4.46 ps at FF, 0 slew and capacitance
 pins (the flow's extraction); ``5_route.odb`` a42d0bba. The final layout
 and the views were then built by ``make views`` on that tree (C1, at
 5a14d7c).
+
+Final layout and views (C1, 5a14d7c)
+------------------------------------
+
+``make views`` on that tree (05:58 to 06:19): ``6_final.odb`` a012aa03,
+``6_final.def`` aee069ee, ``6_final.v`` 62a9965a, ``6_final.gds``
+e2271004; views: Liberty SS 30f0dc38, TT 0497ba04, FF f9e4bdc9, early SS
+f07dd7be, TT e93db5d4, FF 1d6c5d66, hand-off SPEF 6d7893c9, netlist and
+GDS equal to the final files. The rebuilt LEF (3f7dbc4e) and pin order
+(d5a98197) equal release 1.0's (ddcefed) byte for byte. Committed by
+``make views-commit`` in 884b2e1.
+
+Own checks (``make own-checks``, 06:28 to 06:58, 30 min):
+
+- four-state, interlock, FREQ saturation, wrapper margin: pass;
+- clock report: insertion (latest) 273.4 / 222.1 / 196.4 ps, mean 252.7 /
+  203.8 / 178.6 ps, skew 44.9 / 39.9 / 38.5 ps at SS / TT / FF over 16,961
+  flip-flops (spares included); against release 1.0 mean +6.9 / +3.8 /
+  +2.3 ps, latest -0.6 / -2.6 / -3.6 ps: pass;
+- layout: SLVT 5.75 % of 78,852 cells, utilization 56.69 %, 78,110
+  functional cells and 840 spare cells in 70 groups, spare distance
+  28.4 um (pass), s_axis pins 143.29 to 210.19 um all over the input stage
+  and framer (pass), ``m_axis_tdata[0]`` to ``[2]`` outside the streamer's
+  116.67 to 201.31 um (FAIL, the pending row);
+- scan shift: 16,961 flip-flops in 8 chains of 2,120 (one of 2,121),
+  4,243 shift cycles, 0 state errors, 0 scan_out bits wrong: pass.
+
+``make views-check`` passed (06:58 to 07:04). ``make views-compare``
+against release 1.1: the same 320 arcs at each corner; the moves are in
+the integration notes, section Revision 2.0.
+
+Sign-off
+--------
+
+``signoff run signoff/carrier_recovery.toml -D work=build/flow -j 8
+--record`` from the project's working copy on C1's build folder, at 884b2e1
+(06:29 to 07:19, beside the clean build D1 of run route-21 and at nice
+10): **SIGNOFF PASS**, 30 checks passed (lock, rebuilt 8 of 8, faults,
+goals among them); not applicable: frozen, antenna, levels, record (14
+figures written to runs/signoff.csv, committed in 6175cab).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - func
+     - SS / TT / FF
+     - +26.8 / +271.7 / +325.6 ps
+     - +24.0 / +14.7 / +4.5 ps
+   * - shift
+     - SS / TT / FF
+     - +5,273 / +5,366 / +5,417 ps
+     - +24.0 / +14.7 / +4.5 ps
+
+Slew and capacitance 0 pins over (worst slew 319 ps at SS against 320);
+routing 0 violations, 0 opens, 0 shorts; DRC deck 0 (258 rules, 93 of 462
+windows); LVS pass; IR drop 1.72 % on VDD and 1.64 % on VSS (limit 2 %);
+power 74.11 mW at TT on the workload; 69,735 cells by sign-off's count
+(buffers and ties aside); equivalence of 16,911 registers and 32 outputs;
+bench 15 of 15; coverage 98.8 % of lines, 98.18 % of branches; mutants
+28 of 30 and 18 of 20; gate simulation 24 of 24; clock port skew 8.6 ps
+at SS (limit 45.5).
+
+``signoff run signoff/carrier_recovery.toml -D work=build/flow -j 8
+--release`` at 6175cab (07:20 to 08:08, beside route-21, nice 10):
+**SIGNOFF PASS**, 31 checks passed, record 16 of 16 against the figures
+that ``--record`` wrote; not applicable: frozen, antenna, levels. The same
+figures as the recorded run. Release 2.0 is 6175cab.

@@ -10,10 +10,9 @@ symbols on in order. It runs on one clock, `clk_core` at 1.1 GHz (909 ps),
 sustains 0.5 data symbols per cycle (550 Msymbol/s) for QPSK to 32APSK, and
 holds eight 256x128 SRAM macros. The outline is 414.72 x 105.57 um.
 
-![revision 2.0 routed layout](runs/route-19.png)
+![revision 2.0 routed layout](runs/route-20.png)
 
-Revision 2.0's last final layout (run route-19, commit bd2ad01's ECO
-rounds on beb80f5's build). Release 1.0's layout is runs/route.png.
+Release 2.0's routed layout (run route-20). Release 1.0's is runs/route.png.
 
 ## Releases
 
@@ -21,36 +20,46 @@ rounds on beb80f5's build). Release 1.0's layout is runs/route.png.
 |---|---|---|---|
 | 1.0 | 51a30dd (flow 109eb9f, views ddcefed) | 57442f7 | SIGNOFF PASS, `--release` PASS; own layout check fails on 7 s_axis_tuser pins, so not signed off by the requirements' definition |
 | 1.1 (ECO 1 on 1.0) | f1208b1 | 57442f7 (`make signoff` builds 1.0, then 1.1) | SIGNOFF PASS, `--release` PASS; same own layout miss |
-| 2.0 | none yet | main builds revision 2.0 | no verdict yet (below) |
+| 2.0 | 6175cab (flow 5a14d7c, views 884b2e1) | main | `--record` and `--release` SIGNOFF PASS (route-20); own layout check misses 3 m_axis pins (pending); a clean `make signoff` of it not yet run to its end |
 
-**Release 1.1 is the current release.** Revision 2.0 (FREQ in the RTL,
-release 1.0's pins, the input stage under its pins, spare cells, a build
-that repeats) has no layout with a full sign-off run yet. Its current flow
-(0dc1c3e) meets the clock-arrival target after the ECO stage's first round,
-and the second round's reroute stalls at 56 violations (route-20).
+**Release 2.0 is the current release**: FREQ in the RTL, release 1.0's
+footprint, pins and LEF, the input stage and framer under the input pins,
+140 spare flip-flops, 630 spare gates and 70 tie cells in 70 groups, and a build that
+repeats. The chip re-reads its Liberty, netlist, SPEF and GDS and
+regenerates its scan patterns (doc/integration.rst, section Revision 2.0).
 
-## Revision 2.0 against the targets
+## Release 2.0 against the targets
 
-| Target (the specification's) | Limit | Measured (run, commit) |
+Figures from run route-20 (flow 5a14d7c, sign-off at 6175cab) unless named.
+
+| Target (the specification's) | Limit | Measured |
 |---|---|---|
-| Sign-off | SIGNOFF PASS | not run in full on a passing layout; route-19's third ECO round: `--only electrical,slack,corners,parasitics` PASS (route-19, bd2ad01) |
-| Setup, func, SS / TT / FF | no negative slack | +23.7 / +263.8 / +315.9 ps (route-19, bd2ad01) |
-| Hold, func, SS / TT / FF | no negative slack | +27.2 / +12.9 / +5.6 ps (route-19, bd2ad01) |
-| Slew and capacitance | 0 pins over | 0 (route-19, bd2ad01) |
-| Clock arrival against release 1.0 (mean, latest) | within 10 ps | route-19: mean +14.6 / +13.8 / +13.5 ps, miss (beb80f5); route-20 after ECO round 1: mean +6.8 / +3.7 / +2.2, latest -2.0 / -3.6 / -3.7 ps at SS / TT / FF, pass (ae307ff) |
-| Clock insertion and skew, SS / TT / FF | 350 ps, 80 ps | 272.0 / 221.1 / 196.3 ps; 43.5 / 38.8 / 38.4 ps (route-20 after round 1, ae307ff) |
-| Spare groups, distance to a cell | about 30 um | 70 groups, 840 cells; 28.4 um at placement (route-20, 7033b4a) |
-| Input pins over the input stage and framer | all | all s_axis pins (route-20 placement, 7033b4a) |
-| Output pins over the streamer | all | `m_axis_tdata[0]` to `[2]` outside (route-20 placement; pending) |
-| Pins, pin order, outline | release 1.0's | LEF and pins equal byte for byte (route-19, beb80f5) |
-| Same files from two builds | equal | equal at every stage through the final layout and views (repeat-1, beb80f5); route-20 and a second clean build equal through ECO round 1, whose extraction differs only in its `*DATE` line (7033b4a, ae307ff) |
+| Sign-off | SIGNOFF PASS | `--record`: PASS, 30 checks; `--release`: PASS |
+| Setup, func, SS / TT / FF | no negative slack | +26.8 / +271.7 / +325.6 ps |
+| Hold, func, SS / TT / FF | no negative slack | +24.0 / +14.7 / +4.5 ps |
+| Setup, shift, SS / TT / FF | no negative slack | +5,273 / +5,366 / +5,417 ps (hold as func) |
+| Slew and capacitance | 0 pins over | 0 (worst slew 319 ps at SS, limit 320) |
+| Router and DRC deck | 0 | 0 and 0 |
+| IR drop VDD / VSS | 2 % | 1.72 / 1.64 % |
+| Power, TT, workload | (reported) | 74.11 mW |
+| Clock insertion, SS / TT / FF | 350 ps | 273.4 / 222.1 / 196.4 ps |
+| Clock skew, SS / TT / FF | 80 ps | 44.9 / 39.9 / 38.5 ps (16,961 flip-flops, spares included) |
+| Mean and latest arrival against release 1.0 | within 10 ps | mean +6.9 / +3.8 / +2.3, latest -0.6 / -2.6 / -3.6 ps |
+| Vt mix | SLVT at most 28 % | 5.75 % of 78,852 cells |
+| Cells | about 50,000 | 78,110 functional and 840 spare cells (own count, ties and buffers included); 69,735 by sign-off's count |
+| Utilization | 70 % | 56.69 % |
+| Spare groups, distance to a cell | about 30 um | 28.4 um |
+| Input pins over the input stage and framer | all | all s_axis pins (143.29 to 210.19 um) |
+| Output pins over the streamer | all | `m_axis_tdata[0]` to `[2]` outside (116.67 to 201.31 um; pending) |
+| Pins, pin order, outline, LEF | release 1.0's | equal byte for byte (`rebuilt`) |
+| Function | bench, coverage 90 %, mutants | 15 of 15; 98.8 % lines, 98.18 % branches; 28 of 30 and 18 of 20 |
+| Same files from two builds | equal | route-21 (clean clone of 5a14d7c) against route-20: see runs/repeat-3.rst |
 | Start utilization | 54 +/- 0.5 % | 54.58 % (listed miss; revision 2.0's RTL in release 1.0's outline) |
-| `make signoff` wall time | 5 h | not measured in one run yet |
+| `make signoff` wall time | 5 h | not measured to its end (runs/route-21.rst) |
 
-Run records: runs/route-19.rst, runs/route-20.rst, runs/cts-7.rst,
-runs/repeat-1.rst, runs/place-8.rst; all runs in runs/index.rst. Release
-1.0's and 1.1's figures are in doc/integration.rst (sections Sign-off of
-route-15 and Release 1.1).
+Run records: runs/route-20.rst, runs/route-21.rst, runs/repeat-3.rst,
+runs/cts-7.rst, runs/place-8.rst; all runs in runs/index.rst. Release
+1.0's and 1.1's figures are in doc/integration.rst.
 
 ## Building and testing
 
@@ -80,15 +89,13 @@ goes to `build/`.
 
 ## Open items
 
-- Revision 2.0: the ECO stage's second round, whose reroute stalls at 56
-  violations after a DRT-1231 retry (route-20); then a final layout of the
-  current flow, its views, `--record`
-  and `--release`, the boundary-arc comparison with release 1.1, the
-  repeat comparison of two builds on that layout, and `make signoff` wall
-  time in one run.
+- A clean `make signoff` of release 2.0 run to its end (wall time and
+  exit status); the release rebuilt on a second machine.
 - Own layout rule: three m_axis pins off the streamer after four attempts
-  (signoff/pending).
-- The cell count is about 48 % above the specification's estimate at the
+  (signoff/pending). Start utilization 54.58 % (listed miss in CI).
+- The ECO stage's second round meets DRT-1231 on one scan input and is
+  run again in a new session (about 30 minutes lost, runs/route-20.rst).
+- The cell count is 39 % (sign-off's count) to 56 % (own count) above the estimate at the
   smallest table (doc/plan.rst). Four mutants survive, argued equivalent
   (runs/mutants.rst). The SRAM timing views are typical only, so paths
   through them, power and IR drop are estimates. The locked `cells =
