@@ -334,10 +334,9 @@ review of revision 2.0.
        chains, with scan enable on ``scan_en`` and only D tied, so a change
        rewires D and Q alone.
      - the scan shift simulation through every chain, spares included
-       (``make own-scan``), and the chain lengths of the stitching log
-       (route-18, route-19: 2,115 or 2,116 flip-flops a chain, 16,925 in
-       all, every link traced on route-19's final netlist); open: the shift
-       simulation on that netlist was stopped before it ended
+       (``make own-scan``): on route-20's final layout 16,961 flip-flops in
+       8 chains of 2,120 or 2,121, 4,243 shift cycles, 0 state errors, 0
+       scan_out bits wrong (pass)
    * - R27
      - The repeat test varies only the load. Thread pools sized from the
        machine split their work differently on another core count, and the
@@ -351,14 +350,14 @@ review of revision 2.0.
        after global placement, where the order first follows thread timing,
        and again before detailed routing. The GDS and SPEF carry no date.
        Every hand-off view is compared, GDS included.
-     - the two-build comparison of run repeat-1 and the release run on a
-       second machine. Place-8x3 (beside another 8-thread job) and route-18
-       (alone) gave the same placement files, and route-19, on a new
-       machine, route-18's files through detailed routing. Route-20 and a
-       second clean build of 7033b4a beside it gave the same files through
-       the ECO stage's first round (route-20 record). Open: the final files
-       of two builds on a layout that passes (repeat-1 showed them equal on
-       route-19's first layout)
+     - the two-build comparisons of runs repeat-1 and repeat-3. Place-8x3
+       (beside another 8-thread job) and route-18 (alone) gave the same
+       placement files, and route-19, on a new machine, route-18's files
+       through detailed routing. Repeat-3: route-20 and route-21, two
+       clean builds of release 2.0's flow, each started beside another
+       8-thread job, gave the same files at every stage through
+       ``6_final.def``, GDS and netlist (views in runs/repeat-3.rst).
+       Open: the rebuild of release 2.0 on a second machine
    * - R28
      - What the chip must redo was not said. The chains are stitched again
        from the new placement and hold the spare flip-flops, so the chip's
