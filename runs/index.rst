@@ -526,3 +526,23 @@ the clock tree.
      - as route-20
      - 43,782 (414.72 x 105.57)
      - route-20.rst
+   * - route-21
+     - 5a14d7c clone, empty build folder, ``make signoff``; working tree moved to 302c8bc (views and record only) during the ECO stage
+     - every stage the same as route-20; SIGNOFF PASS; own checks pass but the layout pins (pending); 5 h 27 min
+     - as route-20
+     - 0
+     - as route-20
+     - 0
+     - as route-20
+     - 43,782 (414.72 x 105.57)
+     - route-21.rst
+   * - repeat-3
+     - route-20 (7033b4a, ECO with 5a14d7c) against route-21 (5a14d7c)
+     - the same files at every stage, ``6_final.def``, GDS, netlist, hand-off SPEF, Liberty and early views
+     - as route-20
+     - 0
+     - as route-20
+     - 0
+     - as route-20
+     - 43,782 (414.72 x 105.57)
+     - repeat-3.rst

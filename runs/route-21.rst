@@ -59,3 +59,22 @@ Stages
      - 08:23
      - 32 min
      - equal (``5_route.odb`` a42d0bba)
+
+Final layout, sign-off and own checks
+-------------------------------------
+
+The final layout and views (08:23 to 08:47) are route-20's file for file
+(runs/repeat-3.rst). ``signoff run`` (08:47 to 09:20, the clone is not
+beside the project's lock, so lock was not applicable): **SIGNOFF PASS**,
+30 checks passed (rebuilt 8 of 8, record 16 of 16, faults, goals among
+them); not applicable: lock, frozen, antenna, levels. Own checks (09:20 to
+09:40): four-state, interlock, FREQ saturation, clock report, wrapper
+margin and scan shift pass; the layout check fails on the three m_axis
+pins of the pending row. Then ``views-check`` and ``views-compare`` ran.
+
+``/usr/bin/time``: wall time **5 h 27 min 30 s** (04:16:56 to 09:44:27),
+peak resident 20.3 GB, exit status 2 (the own layout check). The target
+is 5 h: missed on this run, which shared the machine with route-20's ECO
+rounds, its two sign-off runs and a CI run for most of its time. The ECO
+stage took 2 h 38 min, of which 32 min is round 2's first session that
+stops on DRT-1231.

@@ -20,7 +20,7 @@ Release 2.0's routed layout (run route-20). Release 1.0's is runs/route.png.
 |---|---|---|---|
 | 1.0 | 51a30dd (flow 109eb9f, views ddcefed) | 57442f7 | SIGNOFF PASS, `--release` PASS; own layout check fails on 7 s_axis_tuser pins, so not signed off by the requirements' definition |
 | 1.1 (ECO 1 on 1.0) | f1208b1 | 57442f7 (`make signoff` builds 1.0, then 1.1) | SIGNOFF PASS, `--release` PASS; same own layout miss |
-| 2.0 | 6175cab (flow 5a14d7c, views 884b2e1) | main | `--record` and `--release` SIGNOFF PASS (route-20); own layout check misses 3 m_axis pins (pending); a clean `make signoff` of it not yet run to its end |
+| 2.0 | 6175cab (flow 5a14d7c, views 884b2e1) | main | `--record` and `--release` SIGNOFF PASS (route-20); own layout check misses 3 m_axis pins (pending); a clean `make signoff` read SIGNOFF PASS in 5 h 27 min (route-21) |
 
 **Release 2.0 is the current release**: FREQ in the RTL, release 1.0's
 footprint, pins and LEF, the input stage and framer under the input pins,
@@ -53,9 +53,9 @@ Figures from run route-20 (flow 5a14d7c, sign-off at 6175cab) unless named.
 | Output pins over the streamer | all | `m_axis_tdata[0]` to `[2]` outside (116.67 to 201.31 um; pending) |
 | Pins, pin order, outline, LEF | release 1.0's | equal byte for byte (`rebuilt`) |
 | Function | bench, coverage 90 %, mutants | 15 of 15; 98.8 % lines, 98.18 % branches; 28 of 30 and 18 of 20 |
-| Same files from two builds | equal | route-21 (clean clone of 5a14d7c) against route-20: see runs/repeat-3.rst |
+| Same files from two builds | equal | equal at every stage, final DEF, GDS, netlist, SPEF, Liberty (repeat-3: route-20 and route-21) |
 | Start utilization | 54 +/- 0.5 % | 54.58 % (listed miss; revision 2.0's RTL in release 1.0's outline) |
-| `make signoff` wall time | 5 h | not measured to its end (runs/route-21.rst) |
+| `make signoff` wall time | 5 h | 5 h 27 min, exit 2 from the own layout check only, SIGNOFF PASS (route-21, clean clone of 5a14d7c, machine shared); miss |
 
 Run records: runs/route-20.rst, runs/route-21.rst, runs/repeat-3.rst,
 runs/cts-7.rst, runs/place-8.rst; all runs in runs/index.rst. Release
@@ -89,8 +89,8 @@ goes to `build/`.
 
 ## Open items
 
-- A clean `make signoff` of release 2.0 run to its end (wall time and
-  exit status); the release rebuilt on a second machine.
+- `make signoff` within 5 h (route-21: 5 h 27 min on a shared machine;
+  round 2 of the ECO loses 32 min to DRT-1231); the second-machine rebuild.
 - Own layout rule: three m_axis pins off the streamer after four attempts
   (signoff/pending). Start utilization 54.58 % (listed miss in CI).
 - The ECO stage's second round meets DRT-1231 on one scan input and is
