@@ -156,7 +156,7 @@ review of revision 2.0.
        their enables.
      - major
      - The tree is built from a spine along the strip with taps at a fixed
-       pitch, every register six cells from the pin and the gate copies
+       pitch, every register seven cells from the pin and the gate copies
        level with the leaf buffers; the SRAM clocks are fed about 100 ps
        ahead of the mean register (*Carrier recovery plan*, clocking).
        The trunk is drawn at the default width with double spacing on M6
@@ -169,7 +169,11 @@ review of revision 2.0.
        202.4 ps, skew 55.1, 48.3 and 46.3 ps) and route-15 (274.0, 224.7
        and 200.0 ps, skew 60.0, 52.2 and 49.5 ps, clock slew 45.9 ps at
        TT), sign-off's clock and DRC checks on route-13 and route-15,
-       runs/cts-6.rst, runs/route-13.rst, runs/route-15.rst
+       runs/cts-6.rst, runs/route-13.rst, runs/route-15.rst. These skews
+       are over the flip-flops. Over every sink, the early SRAM clock pins
+       included, the skew is above 80 ps at every corner (route-15: 130.8,
+       104.5 and 91.5 ps; route-20: 122.8, 96.9 and 83.9 ps), a listed
+       miss
    * - R16
      - Frames cut short (1,440 data symbols, four frames of one symbol,
        1,440 again) keep the burst bound and the reference spacing of the

@@ -247,39 +247,48 @@ so the insertion delay is not charged to the ports a second time. Because the
 copies are identical, they reach their mean arrival together at each corner,
 and the spread between corners is what the chip's tree must follow.
 
-.. list-table:: Clock at the flip-flops on route-15, pin driven by ``BUFx4_ASAP7_75t_L``
+.. list-table:: Clock arrival on route-15, pin driven by ``BUFx4_ASAP7_75t_L``
    :header-rows: 1
 
    * - Corner
-     - Earliest
-     - Mean
+     - Earliest flip-flop
+     - Mean flip-flop
      - Latest (insertion)
-     - Skew
+     - Flip-flop skew
      - SRAM clock pins
+     - Skew over every sink
    * - SS
      - 214.1 ps
      - 245.8 ps
      - 274.0 ps
      - 60.0 ps
      - 143.2 to 155.4 ps
+     - 130.8 ps
    * - TT
      - 172.5 ps
      - 200.0 ps
      - 224.7 ps
      - 52.2 ps
      - 120.2 to 132.2 ps
+     - 104.5 ps
    * - FF
      - 150.5 ps
      - 176.3 ps
      - 200.0 ps
      - 49.5 ps
      - 108.5 to 120.6 ps
+     - 91.5 ps
 
 The figures are those of the clock report (``scripts/clock_report.tcl``),
-which takes the late arrival with propagated clocks and no derate over the
-16,821 flip-flops. The SRAM clock pins are clocked early by design and are
-shown apart. Route-15 is within both limits at every corner. Between FF and
-SS the mean arrival moves by 69.5 ps and the latest by 74.0 ps.
+which takes the late arrival with propagated clocks and no derate at the
+16,821 flip-flops and the eight SRAM clock pins. The SRAM clock pins are
+clocked about 100 ps (SS) ahead of the registers by design, so that the
+macro inputs meet hold without delay cells (*Carrier recovery plan*,
+section Clocking). The skew over every sink is therefore above the 80 ps
+limit at every corner, and the insertion delay is within 350 ps. On
+route-15 the skew over every sink is taken from the report's figures above,
+since the report was not run on that layout again. Between FF and SS the
+mean arrival moves by 69.5 ps and the latest by 74.0 ps.
 
 .. list-table:: ``clk_core`` in the Liberty views of route-15, undriven pin
    :header-rows: 1
@@ -395,7 +404,8 @@ Input beyond the burst bound or below the segment spacing can overflow the
 segment buffers. The macro then drops the rest of the frame, sets OVERFLOW
 and recovers at a later frame start. The output carries at most one beat per
 cycle, and the demapper must take every beat. The last segment of a stream
-is sent when the next header arrives or when a flush is written.
+is sent once the next header's run has ended, at the following data, pilot
+or frame-start beat, or as a forward-only segment when a flush is written.
 
 The macro is configured in band. Configuration words on the input write and
 read the constellation table and the status register, and read replies
@@ -550,10 +560,12 @@ the macro as well as at its ports.
      - Pass (pin order, abutment, model agreement)
 
 Of the project's own checks, the four-state simulation, the Vt mix, the
-utilization, the clock report, the wrapper margin and the scan shift
-simulation pass. The layout check fails on seven ``s_axis_tuser`` pins that
-lie west of the cells of the input stage and framer. It holds the placement
-of those units under their pins, and the pin order itself passes its check.
+utilization, the wrapper margin and the scan shift simulation pass. The
+clock report meets the insertion delay and the flip-flop skew but not the
+skew over every sink (section Clock). The layout check fails on seven
+``s_axis_tuser`` pins that lie west of the cells of the input stage and
+framer. It holds the placement of those units under their pins, and the pin
+order itself passes its check.
 
 
 Revision 2.0
@@ -582,14 +594,18 @@ the spine (run cts-7), which routed 14 ps early on the mean (route-20),
 and the ECO stage trims the root with one BUFx24 between ``clk_core`` and
 the two roots, so the clock pin drives one cell as in release 1.0. On
 route-20's final layout the own clock report reads, over 16,961
-flip-flops (spares included), at SS, TT and FF:
+flip-flops (spares included) and the eight SRAM clock pins, at SS, TT and
+FF:
 
 - mean arrival 252.7, 203.8 and 178.6 ps: +6.9, +3.8 and +2.3 ps against
   release 1.0's 245.8, 200.0 and 176.3 ps;
 - latest arrival (insertion) 273.4, 222.1 and 196.4 ps: -0.6, -2.6 and
   -3.6 ps against release 1.0's 274.0, 224.7 and 200.0 ps;
-- skew 44.9, 39.9 and 38.5 ps (release 1.0: 60.0, 52.2 and 49.5 ps);
-- SRAM clock pins 150.6 to 167.1, 125.2 to 141.2 and 112.5 to 128.3 ps.
+- skew over the flip-flops 44.9, 39.9 and 38.5 ps (release 1.0: 60.0, 52.2
+  and 49.5 ps);
+- SRAM clock pins 150.6 to 167.1, 125.2 to 141.2 and 112.5 to 128.3 ps;
+- skew over every sink 122.8, 96.9 and 83.9 ps (release 1.0: 130.8, 104.5
+  and 91.5 ps), above the 80 ps limit at every corner, a listed miss.
 
 Boundary arcs against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

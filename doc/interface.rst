@@ -73,8 +73,10 @@ level's default, so entry indices 16 to 31 are out of range.
 
 Release 1.0 is the frozen design. Release 1.1 is the same layout with ECO 1,
 which adds the read-only frequency register FREQ at address 30 (section
-Frequency register). In release 1.0 address 30 reads as 0 like addresses 13
-to 29. Everything else in this document holds for both releases.
+Frequency register), and release 2.0 has FREQ in its RTL. Releases 1.1 and
+2.0 have FREQ at address 30, and in release 1.0 address 30 reads as 0 like
+addresses 13 to 29. Everything else in this document holds for every
+release.
 
 
 Input stream
@@ -304,7 +306,7 @@ the registers below, addressed by entry index and register address.
      - FREQ
      - 12
      - Frequency estimate, read only, at any entry index (section Frequency
-       register; release 1.1 only)
+       register; releases 1.1 and 2.0)
    * - 31
      - STATUS
      - 5
@@ -409,23 +411,26 @@ these:
 * ``e`` is later than the reply edge of every earlier accepted read.
 
 If that edge would be ``a + 24`` or later, the read is dropped. It gets no
-reply and sets the flag DROPPED.
+reply and sets DROPPED alone, whatever its entry index.
 
 This edge rule is normative. The bound on outstanding reads is the one that
 it gives, so a read is dropped when four replies are already scheduled from
 its earliest slot on. Of reads on consecutive beats with no reply pending,
-the first five are accepted and the sixth is dropped. For example, reads
-sampled at edges 0 to 5 get replies at edges 11, 15, 19, 23 and 27, and the
-read at edge 5 gets none because its edge would be 31. The reply queue of the
+the first five are accepted and the sixth is dropped, or the first six and
+the seventh when the first read is sampled at an edge with ``e mod 4 = 3``.
+For example, reads sampled at edges 0 to 5 get replies at edges 11, 15, 19,
+23 and 27, and the read at edge 5 gets none because its edge would be 31.
+Reads sampled at edges 3 to 8 get replies at edges 11 to 31, and the read at
+edge 9 gets none because its edge would be 35. The reply queue of the
 RTL holds five replies in addition to the output register.
 
 
 Frequency register
 ~~~~~~~~~~~~~~~~~~
 
-FREQ (address 30, release 1.1) returns the block's frequency estimate F, the
-residual carrier frequency that the block measures on the references and
-uses to derotate. F is a 20-bit two's complement value in 2^-20 turn per
+FREQ (address 30, releases 1.1 and 2.0) returns the block's frequency
+estimate F, the residual carrier frequency that the block measures on the
+references and uses to derotate. F is a 20-bit two's complement value in 2^-20 turn per
 symbol. The reply carries F narrowed to 12 bits with saturation and
 zero-extended, so ``m_axis_tdata`` bits 11:0 hold F when F is from -2,048 to
 2,047, hex 7FF when F is larger and hex 800 when F is smaller, and bits 19:12
@@ -487,7 +492,7 @@ is set by the beat that causes it and is cleared only by a write to address
      - The 1,441st data symbol of a segment
    * - 2
      - INDEX
-     - A frame start, read or write whose index is at or beyond
+     - A frame start, write or accepted read whose index is at or beyond
        ``TABLE_ENTRIES`` (address 31 aside)
    * - 3
      - CONFLICT
@@ -602,8 +607,8 @@ Requests that meet
        word is cleared, and one from a later beat stays set. A status read
        reports the events of every earlier beat.
    * - Reads beyond the bound
-     - The read is dropped without a reply and sets DROPPED. Later reads are
-       answered as soon as the queue has room.
+     - The read is dropped without a reply and sets DROPPED alone. Later
+       reads are answered as soon as the queue has room.
    * - A configuration packet split by symbols
      - The packet's words are taken in the order of the configuration beats,
        and the symbols between them are handled normally.

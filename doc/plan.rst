@@ -1257,30 +1257,36 @@ The tree is built in the layout as follows.
   buffers, so that a copy and a leaf buffer stay matched from SS to FF.
 * The tree is built by a project script (``flow/clock_trunk.tcl``) from the
   strip's shape, and the flow's tree builder builds none of it. A
-  spine runs east and west along the middle of the core. The root buffer
-  sits under the clock pin and drives two spine buffers at a quarter and
-  three quarters of the width, each of which drives two more, and each of
-  those drives the taps of four columns. The core is cut into 16 columns of
-  25.92 um, and each column has one tap for its northern half and one for
-  its southern half. Every tap is thus at the same depth, and no tap net
-  reaches more than a quarter of the core's height. The spine nets are
-  routed at twice the width and spacing on M5 to M7.
+  spine runs east and west along the middle of the core. Two root buffers
+  sit under the clock pin, one for each half of the spine, and each drives
+  a spine buffer at a quarter or three quarters of the width. Each of those
+  drives two more, and each of those drives the taps of four columns. The
+  core's width of 412.56 um is cut into 16 columns of 25.785 um, and each
+  column has one tap for its northern half and one for its southern half.
+  Every tap is thus at the same depth, and no tap net reaches more than a
+  quarter of the core's height. The spine nets have the default width on
+  every layer and twice the default spacing on M6 and M7.
+* The ECO stage puts one BUFx24 trim buffer between ``clk_core`` and the
+  two roots, so that the mean clock arrival stays within 10 ps of release
+  1.0's and the clock pin drives one cell.
 * Under each tap, the leaf drivers of its half column are grouped by tens
   under branch buffers. A leaf driver is either a clock-gate copy or a
   buffer over at most 24 free registers of one column, so every register
-  is six cells from the clock pin: the root, two spine buffers, a tap, a
-  branch and its leaf driver.
+  is seven cells from the clock pin: the trim buffer, a root, two spine
+  buffers, a tap, a branch and its leaf driver.
 * Taps and branches are first sized for their number of loads. Each level
   is then resized a step at a time toward the median stage delay of its
   level, and the branches and leaf drivers again toward the median arrival
   at their registers, on the placement estimate with M5's resistance.
 * The SRAM clock pins are taken off the clock net before the tree is
   built. Each SRAM then gets a buffer of its own beside its clock pin, fed
-  from one of two feed buffers that the root drives beside the spine
-  buffers under it. The macro is clocked about 100 ps ahead of the mean
+  from one of two feed buffers, one driven by each root beside the spine
+  buffer under it. The macro is clocked about 100 ps ahead of the mean
   register at SS and 60 ps at FF. The write path keeps over 450 ps of
   setup slack at SS, and the advance covers most of the macro inputs'
-  50 ps of hold at FF without delay cells.
+  50 ps of hold at FF without delay cells. Over every sink of ``clk_core``,
+  the SRAM clock pins included, the skew is therefore above the 80 ps limit
+  at SS, TT and FF, and that target is a listed miss.
 * Each scan chain is reordered once the tree is built, so that the
   registers of one clock net follow each other (section Scan and clock
   gating).

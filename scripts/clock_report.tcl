@@ -24,15 +24,18 @@ if {![info exists ::env(CLOCK_CORNER)]} {
         lappend rows [lrange $row 1 end]
     }
 
-    puts [format "%-7s %6s %10s %10s %10s %8s %14s" corner flops "max ps" "mean ps" "min ps" "skew ps" "SRAM ps"]
+    puts [format "%-7s %6s %10s %10s %10s %11s %14s %10s" corner flops "max ps" "mean ps" "min ps" "flop skew" "SRAM ps" "skew ps"]
     set misses {}
     set shifts {}
     foreach row $rows {
         lassign $row name sinks latest mean earliest ram_early ram_late
-        set skew [expr {$latest - $earliest}]
-        puts [format "%-7s %6d %10.1f %10.1f %10.1f %8.1f %6.1f to %5.1f" $name $sinks $latest $mean $earliest $skew $ram_early $ram_late]
-        if {$latest > $insertion_limit} {
-            lappend misses "insertion delay [format %.1f $latest] ps at $name"
+        set flop_skew [expr {$latest - $earliest}]
+        set insertion [expr {max($latest, $ram_late)}]
+        set skew [expr {$insertion - min($earliest, $ram_early)}]
+        puts [format "%-7s %6d %10.1f %10.1f %10.1f %11.1f %6.1f to %5.1f %10.1f" $name $sinks $latest $mean $earliest \
+            $flop_skew $ram_early $ram_late $skew]
+        if {$insertion > $insertion_limit} {
+            lappend misses "insertion delay [format %.1f $insertion] ps at $name"
         }
         if {$skew > $skew_limit} {
             lappend misses "skew [format %.1f $skew] ps at $name"
@@ -47,9 +50,9 @@ if {![info exists ::env(CLOCK_CORNER)]} {
         }
     }
     puts "against release 1.0, ps: [join $shifts {; }]"
-    puts "limits: insertion delay $insertion_limit ps, skew $skew_limit ps over the flip-flops, mean and latest\
-        arrival within $arrival_limit ps of release 1.0's; propagated clocks, no derate"
-    puts "the SRAM clock pins are clocked early by design and are shown apart"
+    puts "limits: insertion delay $insertion_limit ps and skew $skew_limit ps over every clock sink (flip-flop and\
+        SRAM clock pins), mean and latest flip-flop arrival within $arrival_limit ps of release 1.0's; propagated\
+        clocks, no derate"
     if {[llength $misses]} {
         puts "miss: [join $misses {, }]"
         if {[info exists ::env(CHECK)] && $::env(CHECK) eq "strict"} {

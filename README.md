@@ -18,9 +18,9 @@ Release 2.0's routed layout (run route-20). Release 1.0's is runs/route.png.
 
 | Release | Commit | Last commit that builds it | Verdict |
 |---|---|---|---|
-| 1.0 | 51a30dd (flow 109eb9f, views ddcefed) | 57442f7 | SIGNOFF PASS, `--release` PASS; own layout check fails on 7 s_axis_tuser pins, so not signed off by the requirements' definition |
-| 1.1 (ECO 1 on 1.0) | f1208b1 | 57442f7 (`make signoff` builds 1.0, then 1.1) | SIGNOFF PASS, `--release` PASS; same own layout miss |
-| 2.0 | 6175cab (flow 5a14d7c, views 884b2e1) | main | `--record` and `--release` SIGNOFF PASS (route-20); own layout check misses 3 m_axis pins (pending); a clean `make signoff` read SIGNOFF PASS in 5 h 27 min (route-21) |
+| 1.0 | 51a30dd (flow 109eb9f, views ddcefed) | 57442f7 | SIGNOFF PASS, `--release` PASS; own layout check fails on 7 s_axis_tuser pins and the skew over every clock sink is 130.8 ps at SS, so not signed off by the requirements' definition |
+| 1.1 (ECO 1 on 1.0) | f1208b1 | 57442f7 (`make signoff` builds 1.0, then 1.1) | SIGNOFF PASS, `--release` PASS; the same own layout and skew misses |
+| 2.0 | 6175cab (flow 5a14d7c, views 884b2e1) | main | `--record` and `--release` SIGNOFF PASS (route-20); own layout check misses 3 m_axis pins and the skew over every clock sink is 122.8 ps at SS (both pending), so not signed off by the requirements' definition; a clean `make signoff` read SIGNOFF PASS in 5 h 27 min (route-21) |
 
 **Release 2.0 is the current release**: FREQ in the RTL, release 1.0's
 footprint, pins and LEF, the input stage and framer under the input pins,
@@ -42,8 +42,8 @@ Figures from run route-20 (flow 5a14d7c, sign-off at 6175cab) unless named.
 | Router and DRC deck | 0 | 0 and 0 |
 | IR drop VDD / VSS | 2 % | 1.72 / 1.64 % |
 | Power, TT, workload | (reported) | 74.11 mW |
-| Clock insertion, SS / TT / FF | 350 ps | 273.4 / 222.1 / 196.4 ps |
-| Clock skew, SS / TT / FF | 80 ps | 44.9 / 39.9 / 38.5 ps (16,961 flip-flops, spares included) |
+| Clock insertion, SS / TT / FF | 350 ps | 273.4 / 222.1 / 196.4 ps (latest sink, a flip-flop) |
+| Clock skew over every sink (flip-flop and SRAM clock pins), SS / TT / FF | 80 ps | 122.8 / 96.9 / 83.9 ps, miss (pending): the SRAM clock pins are fed about 100 ps early (150.6 / 125.2 / 112.5 ps); over the 16,961 flip-flops alone 44.9 / 39.9 / 38.5 ps |
 | Mean and latest arrival against release 1.0 | within 10 ps | mean +6.9 / +3.8 / +2.3, latest -0.6 / -2.6 / -3.6 ps |
 | Vt mix | SLVT at most 28 % | 5.75 % of 78,852 cells |
 | Cells | about 50,000 | 78,110 functional and 840 spare cells (own count, ties and buffers included); 69,735 by sign-off's count |
@@ -82,8 +82,9 @@ start utilization is a listed miss there, still printed FAIL.
 `make signoff` builds everything from the RTL to GDS and views at fixed
 thread counts, runs `signoff run signoff/carrier_recovery.toml`, the own
 checks (`make own-checks`: four-state, layout with spare distance, clock
-report against release 1.0's arrival, wrapper margin, scan shift, interlock,
-saturation), `make views-check` and `make views-compare`. `make
+report over every clock sink and against release 1.0's arrival, wrapper
+margin, scan shift, interlock, saturation), `make views-check` and `make
+views-compare`. `make
 stage-hashes` lists each stage's md5 for comparing two builds. Build output
 goes to `build/`.
 
@@ -93,6 +94,12 @@ goes to `build/`.
   round 2 of the ECO loses 32 min to DRT-1231); the second-machine rebuild.
 - Own layout rule: three m_axis pins off the streamer after four attempts
   (signoff/pending). Start utilization 54.58 % (listed miss in CI).
+- Clock skew over every sink: 122.8 / 96.9 / 83.9 ps at SS / TT / FF
+  (signoff/pending). The SRAM clock pins are clocked early so that the
+  macro inputs meet hold without delay cells. Fed from a tap (run cts-6a)
+  they sat at 202 to 213 ps at SS at global route, within 80 ps of a
+  274 ps latest flip-flop, but took 830 hold buffers on their inputs. No
+  layout has been finished that way.
 - The ECO stage's second round meets DRT-1231 on one scan input and is
   run again in a new session (about 30 minutes lost, runs/route-20.rst).
 - The cell count is 39 % (sign-off's count) to 56 % (own count) above the estimate at the
