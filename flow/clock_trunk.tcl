@@ -258,17 +258,27 @@ foreach net $trunk_nets {
 
 # each SRAM clock pin gets a buffer of its own beside the pin, fed from one of two SRAM feed buffers
 # that the roots drive beside the two spine buffers under them. The macro is then clocked about 100 ps
-# (SS) ahead of the registers, which its write path's setup slack of over 450 ps allows. Hung from a
-# tap, 40 ps ahead, it took 830 hold buffers on its inputs, and hung from the spine buffers
-# themselves, it made the registers 15 ps later on average.
+# (SS) ahead of the registers, which its write path's setup slack of over 450 ps allows, but the skew
+# over every clock sink is then above 80 ps. SRAM_CLOCK_FEED=tap hangs the buffer on the tap nearest
+# the pin instead, about 40 ps ahead, which took 830 hold buffers on the macro inputs in cts-6a. Hung
+# from the spine buffers themselves, it made the registers 15 ps later on average.
+set ram_feed [expr {[info exists ::env(SRAM_CLOCK_FEED)] ? $::env(SRAM_CLOCK_FEED) : "root"}]
 set feeds {}
-foreach node $nodes root $roots {
-    set spine [[lindex $node 1 0] getInst]
-    lassign [$spine getLocation] x y
-    set feed [clock_buffer clkramfeed_[llength $feeds] $trunk_master $x [expr {$y + 2 * $dbu}]]
-    [$feed findITerm A] connect [[$root findITerm Y] getNet]
-    [[$feed findITerm Y] getNet] setNonDefaultRule $trunk_rule
-    lappend feeds $feed
+if {$ram_feed eq "tap"} {
+    foreach tap $taps {
+        lappend feeds [[lindex $tap 1 0] getInst]
+    }
+} elseif {$ram_feed eq "root"} {
+    foreach node $nodes root $roots {
+        set spine [[lindex $node 1 0] getInst]
+        lassign [$spine getLocation] x y
+        set feed [clock_buffer clkramfeed_[llength $feeds] $trunk_master $x [expr {$y + 2 * $dbu}]]
+        [$feed findITerm A] connect [[$root findITerm Y] getNet]
+        [[$feed findITerm Y] getNet] setNonDefaultRule $trunk_rule
+        lappend feeds $feed
+    }
+} else {
+    error "SRAM_CLOCK_FEED is $ram_feed, not root or tap"
 }
 foreach name $::sram_clocks {
     set ram [$block findInst $name]

@@ -17,6 +17,11 @@ flow_dont_use = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* $(flow_dont_us
 # thread counts are fixed here: the placer's and router's results follow the count
 FLOW_CORES := 8
 
+# the SRAM clock buffers' source, root (the feed buffers) or tap (flow/clock_trunk.tcl)
+SRAM_CLOCK_FEED ?= root
+export SRAM_CLOCK_FEED
+flow_cts_settings = $(if $(filter-out root,$(SRAM_CLOCK_FEED)),<(echo SRAM_CLOCK_FEED=$(SRAM_CLOCK_FEED)))
+
 # each stage reads its own settings, which include those of the stages before it
 orfs_at = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) \
 	WORK_HOME=$(FLOW_WORK) RESULTS_DIR=$(flow_results) LOG_DIR=$(flow_logs) \
@@ -79,7 +84,7 @@ $(flow_hashes)/place: $(flow_results)/2_floorplan.odb flow-always
 	$(call flow_hash,$(flow_place_inputs) <(echo INPUT_REGION=$(INPUT_REGION) OUTPUT_REGION=$(OUTPUT_REGION) PIN_REGION_MARGIN=$(PIN_REGION_MARGIN) PIN_REGION_FILL=$(PIN_REGION_FILL)))
 
 $(flow_hashes)/cts: $(PLACED_ODB) flow-always
-	$(call flow_hash,$(flow_cts_inputs))
+	$(call flow_hash,$(flow_cts_inputs) $(flow_cts_settings))
 
 $(flow_hashes)/route: $(flow_results)/4_cts.odb flow-always
 	$(call flow_hash,$(flow_route_inputs) <(echo DRT_ITERATIONS=$(DRT_ITERATIONS) ROUTE_CORES=$(ROUTE_CORES)))

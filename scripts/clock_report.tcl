@@ -66,7 +66,9 @@ if {![info exists ::env(CLOCK_CORNER)]} {
 
 set corner $::env(CLOCK_CORNER)
 set name [dict get {WC SS TC TT BC FF} $corner]
-foreach path [list $odb $spef] {
+# CLOCK_SPEF=placement times an unrouted tree on the placement estimate, clock wires on M5
+set paths [expr {$spef eq "placement" ? [list $odb] : [list $odb $spef]}]
+foreach path $paths {
     if {![file exists $path]} {
         puts "FAIL clock: $path not found"
         exit 2
@@ -93,7 +95,13 @@ foreach flavour [dict keys $flavours] {
     }
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_spef $spef
+if {$spef eq "placement"} {
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+} else {
+    read_spef $spef
+}
 
 # the clock as the chip drives it, with the tree's own delays
 create_clock -name clk_core -period 909 [get_ports clk_core]
