@@ -259,27 +259,21 @@ foreach net $trunk_nets {
 # each SRAM clock pin gets a buffer of its own beside the pin, fed from one of two SRAM feed buffers
 # that the roots drive beside the two spine buffers under them. The macro is then clocked about 100 ps
 # (SS) ahead of the registers, which its write path's setup slack of over 450 ps allows, but the skew
-# over every clock sink is then above 80 ps. SRAM_CLOCK_FEED=tap hangs the buffer on the tap nearest
-# the pin instead, about 40 ps ahead, which took 830 hold buffers on the macro inputs in cts-6a. Hung
-# from the spine buffers themselves, it made the registers 15 ps later on average.
-set ram_feed [expr {[info exists ::env(SRAM_CLOCK_FEED)] ? $::env(SRAM_CLOCK_FEED) : "root"}]
+# over every clock sink is then above 80 ps. SRAM_CLOCK_DELAY puts that many BUFx2 beside the buffer,
+# ahead of it, about 19 ps each at SS, so the macro is clocked later while the registers' tree and
+# its roots' load stay as they are. Hung from a tap, 40 ps ahead, the macro took 830 hold buffers on
+# its inputs, and hung from the spine buffers themselves, it made the registers 15 ps later on average.
 set feeds {}
-if {$ram_feed eq "tap"} {
-    foreach tap $taps {
-        lappend feeds [[lindex $tap 1 0] getInst]
-    }
-} elseif {$ram_feed eq "root"} {
-    foreach node $nodes root $roots {
-        set spine [[lindex $node 1 0] getInst]
-        lassign [$spine getLocation] x y
-        set feed [clock_buffer clkramfeed_[llength $feeds] $trunk_master $x [expr {$y + 2 * $dbu}]]
-        [$feed findITerm A] connect [[$root findITerm Y] getNet]
-        [[$feed findITerm Y] getNet] setNonDefaultRule $trunk_rule
-        lappend feeds $feed
-    }
-} else {
-    error "SRAM_CLOCK_FEED is $ram_feed, not root or tap"
+foreach node $nodes root $roots {
+    set spine [[lindex $node 1 0] getInst]
+    lassign [$spine getLocation] x y
+    set feed [clock_buffer clkramfeed_[llength $feeds] $trunk_master $x [expr {$y + 2 * $dbu}]]
+    [$feed findITerm A] connect [[$root findITerm Y] getNet]
+    [[$feed findITerm Y] getNet] setNonDefaultRule $trunk_rule
+    lappend feeds $feed
 }
+set ram_delay [expr {[info exists ::env(SRAM_CLOCK_DELAY)] ? $::env(SRAM_CLOCK_DELAY) : 0}]
+set delay_master BUFx2_ASAP7_75t_SL
 foreach name $::sram_clocks {
     set ram [$block findInst $name]
     set pin [[$ram findITerm clk] getBBox]
@@ -298,7 +292,13 @@ foreach name $::sram_clocks {
     regsub {\.u_ram$} $name {} wrapper
     set buffer [clock_buffer clkram_[string map {. _} $wrapper] $ram_master $x $y]
     [$ram findITerm clk] connect [[$buffer findITerm Y] getNet]
-    [$buffer findITerm A] connect [[$source findITerm Y] getNet]
+    set input [$buffer findITerm A]
+    for {set stage 0} {$stage < $ram_delay} {incr stage} {
+        set delay [clock_buffer clkramdelay_[string map {. _} $wrapper]_$stage $delay_master $x $y]
+        $input connect [[$delay findITerm Y] getNet]
+        set input [$delay findITerm A]
+    }
+    $input connect [[$source findITerm Y] getNet]
     puts "$name clock from [$source getName]"
 }
 

@@ -17,10 +17,10 @@ flow_dont_use = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* $(flow_dont_us
 # thread counts are fixed here: the placer's and router's results follow the count
 FLOW_CORES := 8
 
-# the SRAM clock buffers' source, root (the feed buffers) or tap (flow/clock_trunk.tcl)
-SRAM_CLOCK_FEED ?= root
-export SRAM_CLOCK_FEED
-flow_cts_settings = $(if $(filter-out root,$(SRAM_CLOCK_FEED)),<(echo SRAM_CLOCK_FEED=$(SRAM_CLOCK_FEED)))
+# buffers ahead of each SRAM clock buffer (flow/clock_trunk.tcl)
+SRAM_CLOCK_DELAY ?= 0
+export SRAM_CLOCK_DELAY
+flow_cts_settings = $(if $(filter-out 0,$(SRAM_CLOCK_DELAY)),<(echo SRAM_CLOCK_DELAY=$(SRAM_CLOCK_DELAY)))
 
 # each stage reads its own settings, which include those of the stages before it
 orfs_at = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) \
