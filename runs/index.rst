@@ -546,3 +546,13 @@ the clock tree.
      - as route-20
      - 43,782 (414.72 x 105.57)
      - repeat-3.rst
+   * - cts-8
+     - route-22's placement; 34691e5's tree script with ``SRAM_CLOCK_DELAY`` 0, 3 and 4, and b12335f's tap feed
+     - clock-tree stage, clock report on the placement estimate: skew over every sink 118.9 ps at SS released, 57.3 ps with four delay buffers
+     - not judged (clock arrival and hold buffers only)
+     - not judged
+     - not judged
+     - not routed
+     - not run
+     - 43,782 (414.72 x 105.57)
+     - cts-8.rst
