@@ -1,8 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
-# up to three rounds: the first repairs the routed database and routes the whole block again; the
-# second and third repair what the routing before them left, on its extraction, and route only the
-# nets that they changed
+# up to four rounds: the first repairs the routed database and routes the whole block again; the
+# later ones repair what the routing before them left, on its extraction, and route only the nets
+# that they changed
 set round $::env(ECO_ROUND)
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -34,6 +34,35 @@ foreach corner $::env(CORNERS) {
 }
 report_slack "round $round before"
 
+# repair_design judges slew on its own estimate, and an earlier round's hold repair can leave a delay
+# cell as a wire buffer: route-23's third round kept wire49, an HB1xp67 on the 18 fF net from the
+# SRAM of u_seg5 to rdata[73] (setup +479 ps, hold +267 ps), at 340 ps of slew at SS. The fourth round
+# therefore also gives the driver of every pin over the limit on the extraction a stronger buffer
+set slew_steps {HB1xp67 BUFx4f HB2xp67 BUFx4f HB3xp67 BUFx4f HB4xp67 BUFx4f BUFx2 BUFx4f BUFx3 BUFx4f
+  BUFx4f BUFx6f BUFx5 BUFx6f BUFx6f BUFx12f BUFx8 BUFx12f}
+set slew_drivers [dict create]
+if { $round >= 4 } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  foreach line [split $slew_report \n] {
+    if { ![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)$} $line -> inst_name term_name] } {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if { $inst eq "NULL" } {
+      error "eco: no cell $inst_name for a slew violator"
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] } {
+        dict set slew_drivers [[$term getInst] getName] [$term getInst]
+      }
+    }
+  }
+  puts "eco: [dict size $slew_drivers] drivers of pins over the slew limit: [dict keys $slew_drivers]"
+}
+
 # a hold miss is repaired to this margin in ps. The flow's reading equals sign-off's (route-13: FF
 # hold +3.383 ps in both), but the stage's own rerouting moves it: in route-13 the repair of slew
 # alone took FF hold from +10.0 to +3.4 ps on a scan link between two wrappers. A margin of 15 ps
@@ -46,6 +75,10 @@ set setup_margin [expr {$round == 1 ? 0 : 5}]
 set setup_miss [expr {[sta::worst_slack -max] < $setup_margin}]
 set hold_miss [expr {[sta::worst_slack -min] < $hold_margin}]
 set electrical_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+if { $round >= 4 && $electrical_miss && [dict size $slew_drivers] == 0 \
+     && [sta::max_slew_violation_count] > 0 } {
+  error "eco: [sta::max_slew_violation_count] slew violators, but none read from the report"
+}
 set repair [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)}]
 
 # clock root trim. The chip balances its eight copies to release 1.0's clock arrival, so the mean and
@@ -114,6 +147,14 @@ if { !$setup_miss && !$hold_miss && !$electrical_miss && !$trim } {
   # above, and that estimate runs low on long scan_en nets: at a margin of 10, route-13 kept 38 SE
   # pins at 322 to 337 ps against the 320 ps limit. A margin of 30 with hold repair below 15 ps
   # changed 735 cells in route-14 and left the reroute at 76 violations
+  dict for {name inst} $slew_drivers {
+    regexp {^(.*)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size suffix
+    if { ![dict exists $slew_steps $size] } {
+      error "eco: $name ($size) drives a pin over the slew limit, and no stronger buffer is listed"
+    }
+    $inst swapMaster [[ord::get_db] findMaster [dict get $slew_steps $size]_$suffix]
+    puts "eco: $name $size sized to [dict get $slew_steps $size] for slew"
+  }
   if { $electrical_miss } {
     repair_design -slew_margin 10 -cap_margin 10
   }

@@ -146,7 +146,8 @@ $(flow_results)/5_2_route.odb: $(flow_hashes)/route
 # also places the fill cells that the flow's own route stage would. The first round repairs and
 # routes the whole block again; the second and third repair what the routing before them left
 # (route-19: 32 slew violators at SS after the first round, setup -3.8 ps after the second) and
-# route only the nets that they changed. A round with nothing to repair writes its input again
+# route only the nets that they changed, and the fourth also sizes up the drivers that the
+# extraction still finds over the slew limit. A round with nothing to repair writes its input again
 #
 # A round that meets DRT-1231 writes the pin to $(1)_pins.txt and stops; it is then run again from
 # its input in a new session that also routes the nets around that pin, up to four sessions, each
@@ -166,8 +167,9 @@ $(ROUTED_ODB): $(flow_hashes)/eco
 	$(orfs_route) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(call eco_round,5_4_eco,1,5_2_route.odb,5_4_eco_before.spef,5_4_eco_1.odb,5_4_eco_1.spef)
 	$(call eco_round,5_5_eco,2,5_4_eco_1.odb,5_4_eco_1.spef,5_5_eco_2.odb,5_5_eco_2.spef)
-	$(call eco_round,5_6_eco,3,5_5_eco_2.odb,5_5_eco_2.spef,5_route.odb,5_6_eco_after.spef)
-	$(call flow_record,eco,5_4_eco_1.odb 5_5_eco_2.odb 5_route.odb)
+	$(call eco_round,5_6_eco,3,5_5_eco_2.odb,5_5_eco_2.spef,5_6_eco_3.odb,5_6_eco_3.spef)
+	$(call eco_round,5_7_eco,4,5_6_eco_3.odb,5_6_eco_3.spef,5_route.odb,5_7_eco_after.spef)
+	$(call flow_record,eco,5_4_eco_1.odb 5_5_eco_2.odb 5_6_eco_3.odb 5_route.odb)
 
 $(FINAL_ODB) $(FINAL_GDS) &: $(flow_hashes)/final
 	$(orfs_route) do-finish do-gds
