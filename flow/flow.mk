@@ -17,8 +17,9 @@ flow_dont_use = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* $(flow_dont_us
 # thread counts are fixed here: the placer's and router's results follow the count
 FLOW_CORES := 8
 
-# buffers ahead of each SRAM clock buffer (flow/clock_trunk.tcl)
-SRAM_CLOCK_DELAY ?= 0
+# BUFx2 ahead of each SRAM clock buffer (flow/clock_trunk.tcl). Four hold the skew over every clock
+# sink within 80 ps (run cts-8); with none the macros are clocked about 100 ps early, as in release 2.0
+SRAM_CLOCK_DELAY ?= 4
 export SRAM_CLOCK_DELAY
 flow_cts_settings = $(if $(filter-out 0,$(SRAM_CLOCK_DELAY)),<(echo SRAM_CLOCK_DELAY=$(SRAM_CLOCK_DELAY)))
 
