@@ -157,8 +157,9 @@ review of revision 2.0.
      - major
      - The tree is built from a spine along the strip with taps at a fixed
        pitch, every register seven cells from the pin and the gate copies
-       level with the leaf buffers; the SRAM clocks are fed about 100 ps
-       ahead of the mean register (*Carrier recovery plan*, clocking).
+       level with the leaf buffers; the SRAM clocks are fed through four
+       delay buffers, about 30 ps ahead of the mean register (*Carrier
+       recovery plan*, clocking).
        The trunk is drawn at the default width with double spacing on M6
        and M7, because the deck bars the double-width trunk's vias, and a
        gate copy's register group is halved while it spans more than 40 um,
@@ -170,10 +171,13 @@ review of revision 2.0.
        and 200.0 ps, skew 60.0, 52.2 and 49.5 ps, clock slew 45.9 ps at
        TT), sign-off's clock and DRC checks on route-13 and route-15,
        runs/cts-6.rst, runs/route-13.rst, runs/route-15.rst. These skews
-       are over the flip-flops. Over every sink, the early SRAM clock pins
-       included, the skew is above 80 ps at every corner (route-15: 130.8,
-       104.5 and 91.5 ps; route-20: 122.8, 96.9 and 83.9 ps), a listed
-       miss
+       are over the flip-flops. Over every sink, the SRAM clock pins
+       included, releases 1.0 to 2.0 clocked the macros about 100 ps early
+       and missed 80 ps at every corner (route-15: 130.8, 104.5 and
+       91.5 ps; route-20 and route-22: 122.8, 96.9 and 83.9 ps). Release
+       2.1's four delay buffers (cts-8) give 58.0, 51.0 and 48.9 ps over
+       every sink on route-23's final layout, with the latest register at
+       272.9, 222.8 and 197.7 ps: pass
    * - R16
      - Frames cut short (1,440 data symbols, four frames of one symbol,
        1,440 again) keep the burst bound and the reference spacing of the

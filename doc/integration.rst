@@ -697,3 +697,65 @@ uses them as follows.
    regenerates its scan patterns after any change that touches a
    flip-flop's D, since the captured values change.
 
+
+
+Release 2.1
+-----------
+
+Release 2.1 is revision 2.0 with the SRAM macros clocked later. Release 2.0
+fed each SRAM's clock buffer straight from the roots' feed buffers, about
+100 ps ahead of the registers at SS, and its skew over every sink of
+``clk_core`` was 122.8, 96.9 and 83.9 ps at SS, TT and FF, above the 80 ps
+limit. Release 2.1 puts four BUFx2 ahead of each SRAM's clock buffer (the
+flow's ``SRAM_CLOCK_DELAY``, run cts-8). The registers' tree, the placement,
+the scan chains (the same flip-flops in the same order), the outline, pins,
+pin order and LEF are release 2.0's. Hold repair put about 1,100 more
+buffers on the macro inputs, and an ECO round sized up one buffer on an
+SRAM read net for slew. The final layout is run route-23's (the flow of
+5a8b6d7, views committed in 2a729d5).
+
+The chip re-reads the Liberty views (SS, TT, FF and the early views),
+netlist, SPEF and GDS. Its floorplan and row do not change: the rebuilt LEF
+and pin order equal the committed files byte for byte (sign-off's
+``rebuilt``). The new cells are buffers and the chains are unchanged, so
+the scan content is release 2.0's. The own scan shift simulation passed on
+route-23's netlist, and the chip's scan patterns were not regenerated here.
+
+.. list-table:: Clock arrival on route-23's final layout, own clock report (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Mean flip-flop (against release 1.0)
+     - Latest flip-flop (against release 1.0)
+     - Flip-flop skew
+     - SRAM clock pins
+     - Skew over every sink
+   * - SS
+     - 251.4 (+5.6)
+     - 272.9 (-1.1)
+     - 48.3
+     - 214.8 to 224.3
+     - 58.0
+   * - TT
+     - 202.8 (+2.8)
+     - 222.8 (-1.9)
+     - 43.4
+     - 171.9 to 180.9
+     - 51.0
+   * - FF
+     - 177.7 (+1.4)
+     - 197.7 (-2.3)
+     - 41.8
+     - 148.8 to 157.5
+     - 48.9
+
+``make views-compare COMPARE_REFERENCE=views/release-2.0`` on route-23's
+views against release 2.0's (``views/release-2.0``, the views of 884b2e1):
+every corner has the same 320 arcs, none missing or added, none on a new
+table index. The clock-to-output arcs moved by -12.9 to +7.9 ps at SS
+(``scan_out[0]`` and ``m_axis_tuser[0]``), the input setup and hold arcs
+by at most 14.8 ps (``s_axis_tuser[2]``), and the earliest clock tree path,
+an SRAM clock pin's, by +67.3, +47.2 and +36.0 ps at SS, TT and FF. Pin
+capacitance moved by at most 0.26 fF, and the area in the view is
+23,916.1 um2 against 23,807.6. Every stage from the clock tree on was built
+again, so the wiring of every net differs from release 2.0's.

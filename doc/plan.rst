@@ -1281,12 +1281,14 @@ The tree is built in the layout as follows.
 * The SRAM clock pins are taken off the clock net before the tree is
   built. Each SRAM then gets a buffer of its own beside its clock pin, fed
   from one of two feed buffers, one driven by each root beside the spine
-  buffer under it. The macro is clocked about 100 ps ahead of the mean
-  register at SS and 60 ps at FF. The write path keeps over 450 ps of
-  setup slack at SS, and the advance covers most of the macro inputs'
-  50 ps of hold at FF without delay cells. Over every sink of ``clk_core``,
-  the SRAM clock pins included, the skew is therefore above the 80 ps limit
-  at SS, TT and FF, and that target is a listed miss.
+  buffer under it, through four BUFx2 beside its own buffer
+  (``SRAM_CLOCK_DELAY``). The macro is clocked about 30 ps ahead of the
+  mean register at SS and 25 ps at FF, so that the skew over every sink of
+  ``clk_core`` stays within 80 ps, and the registers' tree and its roots'
+  load are those of a tree without the delay buffers. The write path keeps
+  about 490 ps of setup slack at SS and the read path about 325 ps. The
+  advance no longer covers the macro inputs' 50 ps of hold, so hold repair
+  puts about 1,100 buffers on them (run cts-8).
 * Each scan chain is reordered once the tree is built, so that the
   registers of one clock net follow each other (section Scan and clock
   gating).
