@@ -556,3 +556,23 @@ the clock tree.
      - not run
      - 43,782 (414.72 x 105.57)
      - cts-8.rst
+   * - route-22
+     - 22ce3fc clone, empty build folder, ``make signoff`` on a new machine of the project's kind
+     - every stage the same file as route-20's; SIGNOFF PASS; own checks pass but the layout pins; 3 h 08 min; the clock report over every sink of 547a9eb fails on it (122.8 ps at SS)
+     - as route-20
+     - 0
+     - as route-20
+     - 0
+     - as route-20
+     - 43,782 (414.72 x 105.57)
+     - route-22.rst
+   * - route-23
+     - 34691e5 clone on route-22's placement, ``SRAM_CLOCK_DELAY=4``; ECO round 4 with 5a8b6d7; views 2a729d5
+     - final layout, views, own checks, ``--record`` and ``--release`` (release 2.1); skew over every sink 58.0 ps at SS
+     - +19.1 (sign-off)
+     - 0
+     - +5.2 at FF (sign-off)
+     - 0
+     - 0 (router and deck)
+     - 43,782 (414.72 x 105.57)
+     - route-23.rst

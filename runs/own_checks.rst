@@ -60,9 +60,12 @@ copies, outside the repository.
        exit 2 on the missing file
    * - Clock report (``scripts/clock_report.tcl``)
      - a routed database with one flip-flop's clock pin moved onto the root
-       net; a missing SPEF
+       net; a missing SPEF; release 2.0's final layout (route-22), whose
+       SRAM clock pins are about 100 ps early
      - ``miss: skew 86.5 ps at SS``, exit 1 with ``CHECK=strict``; ``FAIL
-       clock: no figures at SS``, exit 2
+       clock: no figures at SS``, exit 2; ``miss: skew 122.8 ps at SS, skew
+       96.9 ps at TT, skew 83.9 ps at FF``, exit 1 (it passes on release
+       2.1's, route-23)
    * - SRAM wrapper margin (``scripts/check_wrapper_margin.tcl``)
      - the eight wrappers timed at a 350 ps clock
      - ``FAIL wrapper: negative margin`` in seven of them, exit 1
