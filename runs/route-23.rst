@@ -104,6 +104,10 @@ frozen, antenna, levels, record).
      - +5,287, +5,377, +5,425
      - as func
 
+``--release`` at 2c04afd (the recorded figures committed), from 00:13 to
+00:31 beside route-24 at nice 10: SIGNOFF PASS, 31 checks, record 16 of 16;
+not applicable: frozen, antenna, levels. Release 2.1 is that commit.
+
 Other figures: 0 slew or capacitance pins over (worst slew 288 ps at SS,
 ``u_seg5.rdata[25]`` /D), router 0, DRC deck 0 (25,973 markers in the 15
 rules that stock blocks break), LVS pass, IR drop 1.65 % VDD and 1.64 %

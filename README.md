@@ -22,7 +22,7 @@ and release 1.0's runs/route.png.
 | 1.0 | 51a30dd (flow 109eb9f, views ddcefed) | 57442f7 | SIGNOFF PASS, `--release` PASS; own layout check fails on 7 s_axis_tuser pins and the skew over every clock sink is 130.8 ps at SS, so not signed off by the requirements' definition |
 | 1.1 (ECO 1 on 1.0) | f1208b1 | 57442f7 (`make signoff` builds 1.0, then 1.1) | SIGNOFF PASS, `--release` PASS; the same own layout and skew misses |
 | 2.0 | 6175cab (flow 5a14d7c, views 884b2e1) | 547a9eb | `--record` and `--release` SIGNOFF PASS (route-20); a clean `make signoff` repeated every file on a second machine in 3 h 08 min (route-22); own layout check misses 3 m_axis pins and the skew over every clock sink is 122.8 ps at SS, so not signed off by the requirements' definition |
-| 2.1 | RELEASE_COMMIT (flow 5a8b6d7, views 2a729d5) | main | `--record` and `--release` SIGNOFF PASS (route-23); own layout check misses 3 m_axis pins (pending), so not signed off by the requirements' definition |
+| 2.1 | 2c04afd (flow 5a8b6d7, views 2a729d5) | main | `--record` and `--release` SIGNOFF PASS (route-23); own layout check misses 3 m_axis pins (pending), so not signed off by the requirements' definition |
 
 **Release 2.1 is the current release**: revision 2.0 (FREQ in the RTL,
 release 1.0's footprint, pins and LEF, the input stage and framer under the
@@ -39,7 +39,7 @@ Figures from run route-23 (flow 5a8b6d7, views 2a729d5, `--record` at
 
 | Target (the specification's) | Limit | Measured |
 |---|---|---|
-| Sign-off | SIGNOFF PASS | `--record`: PASS, 30 checks; `--release`: RELEASE_RESULT |
+| Sign-off | SIGNOFF PASS | `--record`: PASS, 30 checks; `--release` at 2c04afd: PASS, 31 checks, record 16 of 16 |
 | Setup, func, SS / TT / FF | no negative slack | +19.1 / +262.8 / +334.3 ps |
 | Hold, func, SS / TT / FF | no negative slack | +20.4 / +12.2 / +5.2 ps |
 | Setup, shift, SS / TT / FF | no negative slack | +5,287 / +5,377 / +5,425 ps (hold as func) |
