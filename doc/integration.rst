@@ -11,8 +11,9 @@ power.
 The figures in these notes come from run route-15, the release run: the
 flow of commit 109eb9f built from an empty build folder, whose views were
 committed in ddcefed and whose sign-off, SIGNOFF PASS in both modes at SS, TT
-and FF, was recorded in commit 51a30dd (section Sign-off of route-15). Every
-figure that rests on the typical-only
+and FF, was recorded in commit 51a30dd (section Sign-off of route-15). The
+sections Revision 2.0 and Release 2.1 give the figures of runs route-20
+and route-23. Every figure that rests on the typical-only
 timing view of the SRAM macros, or on the 2 mW assumed for each of them in
 the power analysis, is an estimate.
 

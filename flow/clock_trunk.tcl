@@ -260,7 +260,7 @@ foreach net $trunk_nets {
 # that the roots drive beside the two spine buffers under them. The macro is then clocked about 100 ps
 # (SS) ahead of the registers, which its write path's setup slack of over 450 ps allows, but the skew
 # over every clock sink is then above 80 ps. SRAM_CLOCK_DELAY puts that many BUFx2 beside the buffer,
-# ahead of it, about 19 ps each at SS, so the macro is clocked later while the registers' tree and
+# ahead of it, about 16 ps each at SS, so the macro is clocked later while the registers' tree and
 # its roots' load stay as they are. Hung from a tap, 40 ps ahead, the macro took 830 hold buffers on
 # its inputs, and hung from the spine buffers themselves, it made the registers 15 ps later on average.
 set feeds {}

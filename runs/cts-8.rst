@@ -66,4 +66,4 @@ Not judged here
 
 Setup and hold after routing, slew, congestion near the macro pins, and the
 clock arrival on the routed tree; those come from the build that follows
-(``SRAM_CLOCK_DELAY=4``).
+(``SRAM_CLOCK_DELAY=4``, run route-23).
