@@ -576,3 +576,13 @@ the clock tree.
      - 0 (router and deck)
      - 43,782 (414.72 x 105.57)
      - route-23.rst
+   * - route-24
+     - cb0c717 clone, empty build folder, ``make signoff`` (nice 10); stopped at the session's end
+     - the same files as route-23 through ECO round 1 (``5_4_eco_1.odb`` 960950a4); rounds 2 to 4, final layout and views not reached
+     - as route-23
+     - as route-23
+     - as route-23
+     - 0
+     - not run
+     - 43,782 (414.72 x 105.57)
+     - route-24.rst

@@ -58,11 +58,11 @@ Figures from run route-23 (flow 5a8b6d7, views 2a729d5, `--record` at
 | Output pins over the streamer | all | `m_axis_tdata[0]` to `[2]` outside (116.67 to 201.31 um; pending) |
 | Pins, pin order, outline, LEF | release 1.0's | equal byte for byte (`rebuilt`) |
 | Function | bench, coverage 90 %, mutants | 15 of 15; 98.8 % lines, 98.18 % branches; 28 of 30 and 18 of 20 |
-| Same files from two builds | equal | release 2.0: equal at every stage, final DEF, GDS, netlist, SPEF, Liberty (repeat-3, and route-22 on a second machine); release 2.1: not yet built twice |
+| Same files from two builds | equal | release 2.0: equal at every stage, final DEF, GDS, netlist, SPEF, Liberty (repeat-3, and route-22 on a second machine); release 2.1: equal through ECO round 1 (route-24, stopped there) |
 | Start utilization | 54 +/- 0.5 % | 54.58 % (listed miss; revision 2.0's RTL in release 1.0's outline) |
 | `make signoff` wall time | 5 h | release 2.0: 3 h 08 min, exit 2 from the own layout check only, SIGNOFF PASS (route-22, clean clone of 22ce3fc, shared for most of the run); release 2.1: not run from an empty build folder |
 
-Run records: runs/route-23.rst, runs/cts-8.rst, runs/route-22.rst,
+Run records: runs/route-23.rst, runs/cts-8.rst, runs/route-24.rst, runs/route-22.rst,
 runs/route-20.rst, runs/repeat-3.rst; all runs in runs/index.rst. Release
 1.0's, 1.1's and 2.0's figures are in doc/integration.rst.
 
@@ -94,10 +94,11 @@ two builds. Build output goes to `build/`.
 
 ## Open items
 
-- Release 2.1 has been built once (route-23: placement from route-22,
-  whose files equal every earlier build's, and the fourth ECO round run
-  from the flow's command line). A clean `make signoff` of it from an
-  empty build folder, and a second build to compare, have not been run.
+- Release 2.1 has been built once to the end (route-23: placement from
+  route-22, whose files equal every earlier build's, and the fourth ECO
+  round run from the flow's command line). A clean `make signoff` of it
+  (route-24) gave route-23's files through the first ECO round and was
+  stopped there, so the whole repeat and its wall time are open.
 - Own layout rule: three m_axis pins off the streamer after four attempts
   (signoff/pending). Start utilization 54.58 % (listed miss in CI).
 - The ECO stage's second round meets DRT-1231 on one pin and is run again
